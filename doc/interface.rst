@@ -1,0 +1,300 @@
+ec_thp interface
+================
+
+``ec_thp`` precodes the transmit symbols of one 2.5GBASE-T1 port and cancels
+their echo from the receive samples. This page gives everything that can be
+seen at its ports and registers, in enough detail to verify the block from
+it. The reasons behind the numbers are in the plan (doc/plan.rst).
+
+Ports
+-----
+
+Sample 0 of each pair is in the low bits of its bus. All clk ports are
+registered at the boundary.
+
+============== ===== ===== ====== ===========================================
+port           dir   width clock  function
+============== ===== ===== ====== ===========================================
+clk            in    1            datapath clock, 800 MHz
+rst_n          in    1            clk-domain reset, active low, asynchronous
+                                  assertion
+hclk           in    1            AHB clock, 200 MHz, asynchronous to clk
+hresetn        in    1     hclk   AHB-domain reset, active low, synchronous
+pcs_sym        in    4     clk    two PAM4 symbols, [1:0] is the earlier
+pcs_valid      in    1     clk    pcs_sym holds a pair
+dac_sample     out   16    clk    two precoded samples, [7:0] is the earlier
+dac_valid      out   1     clk    dac_sample holds a new pair
+adc_sample     in    20    clk    two ADC samples, [9:0] is the earlier
+adc_valid      in    1     clk    adc_sample holds a pair
+ffe_sample     out   22    clk    two cancelled samples, [10:0] is the earlier
+ffe_valid      out   1     clk    ffe_sample holds a new pair
+err_sample     in    16    clk    two slicer errors, [7:0] belongs to sample 0
+err_valid      in    1     clk    err_sample holds a pair
+hsel           in    1     hclk   AHB-Lite slave select
+haddr          in    12    hclk   byte address
+htrans         in    2     hclk   IDLE, BUSY, NONSEQ, SEQ
+hwrite         in    1     hclk   write
+hsize          in    3     hclk   byte, halfword or word
+hwdata         in    32    hclk   write data
+hready         in    1     hclk   bus ready
+hrdata         out   32    hclk   read data
+hreadyout      out   1     hclk   slave ready
+hresp          out   1     hclk   always OKAY (0)
+scan_en        in    1            scan shift enable, 0 in functional use
+test_mode      in    1            test mode, 0 in functional use
+scan_in        in    8            scan chain inputs
+scan_out       out   8            scan chain outputs, 0 in functional use
+============== ===== ===== ====== ===========================================
+
+Formats
+-------
+
+=================== ===========================================================
+signal              format
+=================== ===========================================================
+PAM4 symbol         2-bit code c with value 2c - 3 (00 is -3, 11 is +3)
+precoder tap t      4-bit two's complement, Q2.2, range [-2, 1.75]
+precoded sample y   8-bit two's complement, Q3.5, range [-4, 4)
+canceller tap c     10-bit two's complement, bits [19:10] of its accumulator
+ADC sample          10-bit two's complement, in ADC LSB
+cancelled sample    11-bit two's complement, saturated
+slicer error e      8-bit two's complement, in ADC LSB
+=================== ===========================================================
+
+Normal operation
+----------------
+
+Transmit
+~~~~~~~~
+
+A PCS pair is accepted in every cycle in which ``pcs_valid`` is high and the
+clk domain is ready (see Resets). Accepted pairs are numbered q = 0, 1, 2, ...
+from the moment the domain became ready, and T(q) is the cycle in which pair
+q was accepted. Symbol n = 2q + i (i = 0, 1) has the value x[n] = 2c - 3.
+
+Each symbol is precoded as
+
+  y[n] = ((128 x[n] - t y[n-1] + 2) >>> 2) mod 256, read as two's complement,
+
+with t the ``THP_TAP`` value and y[-1] = 0. This is the symbol minus the tap
+times the previous output, rounded half up to Q3.5 and wrapped into [-4, 4).
+For example t = 1 (0.25), y[n-1] = 2 and x[n] = +1 give 32 (0x20).
+
+Pair q leaves in cycle T(q) + 2 with ``dac_valid`` high and
+``dac_sample = {y[2q+1], y[2q]}``. ``dac_sample`` keeps its value in cycles
+without ``dac_valid``.
+
+Echo estimate
+~~~~~~~~~~~~~
+
+The canceller has 40 taps. Tap k has a delay d(k) in symbols:
+
+========= =========================================
+taps      delay d(k)
+========= =========================================
+0 to 15   ``HEAD_DELAY`` + k
+16 to 21  ``WIN_DELAY0`` + (k - 16)
+22 to 27  ``WIN_DELAY1`` + (k - 22)
+28 to 33  ``WIN_DELAY2`` + (k - 28)
+34 to 39  ``WIN_DELAY3`` + (k - 34)
+========= =========================================
+
+The estimate E[j] of pair j holds two values, i = 0, 1:
+
+  E_i[j] = (S + 32) >>> 6,  S = sum over k of c(k) y[2j + i - d(k)],
+
+where c(k) is the tap value, S is computed at full precision, and
+y[m] = 0 for m < 0. The samples precoded before the clk domain last became
+ready never count: the history reads as zero after every reset.
+
+The taps used for E[j] are those in force in cycle T(j - 6) + 1, which
+includes every update from errors accepted in cycles up to T(j - 6) - 2.
+For j < 8 every sample index is negative, so E[j] is zero whatever the taps.
+
+Receive
+~~~~~~~
+
+An ADC pair is accepted in every cycle A in which ``adc_valid`` is high and
+the clk domain is ready. It is cancelled with E[j], where j is the number of
+PCS pairs accepted in cycles before A, and with the baseline-wander estimate
+bw in force in cycle A + 1 (bw includes every update from errors accepted in
+cycles up to A - 2). Each output sample is
+
+  f_i = sat11(a_i - E_i[j] - bw),
+
+saturated to [-1024, 1023]. The pair leaves in cycle A + 3 with ``ffe_valid``
+high and ``ffe_sample = {f_1, f_0}``; ``ffe_sample`` keeps its value in cycles
+without ``ffe_valid``. The latency is fixed, so a gap in ``adc_valid`` never
+moves later pairs. When ``adc_valid`` and ``pcs_valid`` are high in the same
+cycles, as the PHY's gearbox drives them, ADC pair j meets E[j]. When they
+differ, the rule above still decides the estimate.
+
+Adaptation
+~~~~~~~~~~
+
+An error pair (e_0, e_1) is accepted in every cycle c in which ``err_valid``
+is high and the clk domain is ready. It belongs to the FFE pair that left in
+cycle c - ``ERR_DELAY``, and so to the ADC pair accepted in cycle
+A = c - 3 - ``ERR_DELAY``, and it is paired with the signs of the samples of
+that pair's estimate E[j]. For tap k, s_i(k) is -1 if
+y[2j + i - d(k)] < 0 and +1 otherwise (a zero sample, and a sample from
+before the reset, count as +1).
+
+With ``TAP_ADAPT`` set, each tap accumulator takes
+
+  acc(k) = sat20(acc(k) + ((e_0 s_0(k) + e_1 s_1(k)) << TAP_STEP)),
+
+and with ``BW_ADAPT`` set the baseline-wander accumulator takes
+
+  bw_acc = sat20(bw_acc + ((e_0 + e_1) << BW_STEP)),
+
+where sat20 saturates to [-524288, 524287]. Both updates are made at the end
+of cycle c + 2 and are in force from cycle c + 3. The tap value is
+c(k) = acc(k) >>> 10 and bw = bw_acc >>> 10, both 10-bit. With an adapt bit
+clear, errors leave that accumulator unchanged (freeze).
+
+Throughput
+~~~~~~~~~~
+
+The block takes a PCS pair and an ADC pair in every cycle, without stalls,
+and gives a DAC pair and an FFE pair for each. At 800 MHz that is 1.6 GS/s in
+each direction, which carries the 1.40625 GBd line with valid gaps.
+
+Registers
+---------
+
+The register file is on hclk, at byte addresses in a 4 KiB window. Every
+register is 32 bits wide. Unused bits read 0.
+
+========== ========== ==== ============ =====================================
+address    name       type reset        fields
+========== ========== ==== ============ =====================================
+0x000      ID         RO   0x4543_0100  block identifier and version
+0x004      CTRL       RW   0            [0] TAP_ADAPT, [1] BW_ADAPT,
+                                        [8] TAP_CLEAR (write 1, reads 0),
+                                        [9] BW_CLEAR (write 1, reads 0)
+0x008      STATUS     RO   0            [0] CLK_READY, [1] CFG_BUSY
+0x010      THP_TAP    RW   0            [3:0] precoder tap t
+0x014      HEAD_DELAY RW   16           [5:0] head delay, 16 to 47
+0x018      ERR_DELAY  RW   0            [4:0] error delay, 0 to 16
+0x01C      STEP       RW   0            [3:0] TAP_STEP, [11:8] BW_STEP,
+                                        each 0 to 10
+0x020      WIN_DELAY0 RW   32           [10:0] window delay, 28 to 1029
+0x024      WIN_DELAY1 RW   38           [10:0] window delay, 28 to 1029
+0x028      WIN_DELAY2 RW   44           [10:0] window delay, 28 to 1029
+0x02C      WIN_DELAY3 RW   50           [10:0] window delay, 28 to 1029
+0x100+4k   TAPk       RO   (live)       acc(k), 20 bits sign-extended,
+                                        k = 0 to 39 (0x100 to 0x19C)
+0x1A0      BW         RO   (live)       bw_acc, 20 bits sign-extended
+========== ========== ==== ============ =====================================
+
+A write to HEAD_DELAY, ERR_DELAY or WIN_DELAYk stores the written word,
+taken as unsigned, clamped into the field's range (a write of 0 to
+HEAD_DELAY stores 16, a write of 0x100 stores 47). STEP clamps each of its
+two fields to 10. THP_TAP and CTRL store their field bits and ignore the
+rest. Writes to read-only and unmapped addresses are ignored, and unmapped
+addresses read 0. STATUS.CLK_READY is the clk domain's ready flag, brought
+to hclk through a synchroniser. STATUS.CFG_BUSY is set while a configuration
+transfer is pending or in flight.
+
+AHB-Lite behaviour
+~~~~~~~~~~~~~~~~~~
+
+Every response is OKAY. A transfer with ``hsel``, ``hready`` and
+``htrans`` NONSEQ or SEQ is taken in its address phase; IDLE and BUSY
+transfers get a zero-wait OKAY. Byte and halfword writes change only the
+bytes that ``hsize`` and ``haddr[1:0]`` select, and clamping applies to the
+merged word. Reads return the whole word whatever ``hsize`` is.
+``hrdata`` is 0 outside the last cycle of a read's data phase.
+
+Reads and writes of the registers at 0x000 to 0x02C complete with no wait
+state, with one exception: a read whose address phase falls in the data
+phase of a write to the same word gets one wait state and returns the newly
+written value. A read of TAPk or BW is taken from the clk domain through a
+handshake and has wait states, at most 12 hclk cycles in all. It returns
+the accumulator as it stood in one clk cycle between its address phase and
+its response. When the clk domain is not ready, or stops being ready while
+the read waits, the read returns 0.
+
+Configuration transfer
+~~~~~~~~~~~~~~~~~~~~~~
+
+The clk domain works from its own copy of the configuration fields. A write
+to CTRL, THP_TAP, HEAD_DELAY, ERR_DELAY, STEP or WIN_DELAYk makes a transfer
+pending. A pending transfer starts when the handshake is idle on both sides,
+and carries a copy of every field taken at its start. All fields change in
+the clk domain in the same cycle, and the new values are in force from the
+next cycle. A transfer takes at most 8 hclk cycles from its start to the end
+of CFG_BUSY. Writes made while a transfer is in flight are carried by the
+next one, so the clk domain always ends with the register file's values.
+
+TAP_CLEAR and BW_CLEAR are carried by the next transfer that starts after
+they are written. When it lands, the cleared accumulators read 0 from the
+second cycle after it, and the clear wins over an update in the same cycle.
+
+Resets
+------
+
+Both resets are active low. At power-up both must be held low together for
+at least 4 hclk cycles with both clocks running.
+
+rst_n
+~~~~~
+
+``rst_n`` resets the clk domain alone: the precoder state, the history
+(which then reads as zero), the head line, every pipeline, the tap and
+baseline-wander accumulators, and the clk copy of the configuration. Its
+minimum length is 4 hclk cycles (20 ns). While it is low, and after it ends
+until the first configuration transfer after it has landed, the clk domain
+is not ready: ``pcs_valid``, ``adc_valid`` and ``err_valid`` are ignored,
+``dac_valid`` and ``ffe_valid`` are low, and ``dac_sample`` and
+``ffe_sample`` are 0. The hclk domain starts that transfer by itself, and
+the clk domain is ready no later than 8 hclk cycles (40 ns) after ``rst_n``
+rises, provided ``hresetn`` is high. The first pair accepted after that is
+pair 0, with y[-1] = 0 and every older sample at 0. The register file keeps
+its values.
+
+hresetn
+~~~~~~~
+
+``hresetn`` resets the hclk domain alone: every register returns to its
+reset value, and a transfer in the first hclk cycle after ``hresetn`` rises
+is accepted. Its minimum length is 4 hclk cycles. While it is low the slave
+accepts nothing and drives ``hreadyout`` high with OKAY. The clk domain
+keeps running on its present configuration until, after ``hresetn`` rises,
+a transfer started by the hclk domain itself brings it the reset values.
+That transfer lands within 12 hclk cycles of ``hresetn`` rising, and traffic
+goes on through it: from the next cycle the precoder tap is 0, the delays
+are at their reset values and adaptation is frozen. The accumulators keep
+their values. A transfer in flight when ``hresetn`` falls is completed with
+the data it started with, because the copy it carries is never reset.
+
+Requests that meet
+------------------
+
+=========================================== ==================================
+case                                        outcome
+=========================================== ==================================
+window read and write of one SRAM row       cannot happen for window delays in
+                                            the clamped range 28 to 1029
+TAPk read and an update of tap k            the read returns the value before
+                                            or after the update; the order is
+                                            free
+register write and a transfer in flight     the write is carried by the next
+                                            transfer
+clear and an update in one cycle            the clear wins
+freeze (adapt bit clear) and an error       the accumulator is unchanged
+``adc_valid`` differs from ``pcs_valid``    the ADC pair takes E[j] as
+                                            defined under Receive
+out-of-range register value                 clamped as under Registers
+AHB read after a write of the same word     one wait state, new value
+=========================================== ==================================
+
+Test ports
+----------
+
+``scan_en`` and ``test_mode`` are 0 in functional use. ``test_mode`` makes
+the clk reset follow ``rst_n`` directly, bypassing its synchroniser, and
+``scan_en`` opens every clock gate. Scan chains are added in the layout:
+eight chains, seven in the clk domain and one in the hclk domain, each from
+``scan_in[k]`` to ``scan_out[k]``. In the RTL ``scan_out`` is 0.
