@@ -1,0 +1,238 @@
+ec_thp plan
+===========
+
+``ec_thp`` is the echo canceller and Tomlinson-Harashima precoder of one
+2.5GBASE-T1 PHY port. It precodes two PAM4 symbols a cycle on their way to
+the transmit DAC, keeps the last 1,024 precoded symbols, and subtracts an
+adaptive 40-tap echo estimate and a baseline-wander estimate from two ADC
+samples a cycle before they go to the FFE. It is hardened as one flat ASAP7
+macro at 800 MHz, and the PHY places four of them, one per port.
+
+This page is the specification. It gives the structure, derives the sizes
+and margins, and states the floorplan, clocking and test plan. What is seen
+at the ports and registers, cycle by cycle, is in doc/interface.rst.
+
+Structure
+---------
+
+Data flows from west to east. The transmit side and the echo side move on
+one internal advance signal, the registered PCS strobe, so a gap in
+``pcs_valid`` stops them all in the same cycle and never shifts the symbol
+alignment. The receive side is a fixed three-cycle pipeline that takes the
+current estimate in the cycle after its ADC pair arrives.
+
+================ ================ ===========================================
+unit             module           function
+================ ================ ===========================================
+precoder         thp_precoder     the two-symbol recurrence, the DAC port
+                                  register
+history          echo_history     four copies of the precoded stream, each in
+                                  two 64x64 SRAMs (even and odd rows of eight
+                                  samples)
+window aligners  window_aligner   one per copy, reads one even and one odd row
+                                  and rotates out the seven samples of one
+                                  six-tap window
+dense head       head_line        flop delay line, 16 taps at ``HEAD_DELAY``
+canceller        echo_mac         80 products of 10 x 8 bits, carry-save
+                                  reduction, one rounding
+adaptation       tap_lms          a 20-bit accumulator a tap, sign-data LMS
+sign delay       sign_delay       the signs of each estimate's samples,
+                                  delayed to meet their own errors
+baseline wander  bw_integrator    the 20-bit integrator of the errors
+output stage     cancel_out       subtraction, saturation, FFE port register
+registers        ahb_regs         AHB-Lite slave and register file on hclk
+crossing         cfg_cdc          configuration to clk in one handshake, tap
+                                  readback back to hclk
+wrappers         sram_2p_64x64,   the SRAM macro, the clock gate, the
+                 clock_gate,      synchroniser and the reset synchroniser
+                 sync_2ff,
+                 reset_sync
+================ ================ ===========================================
+
+The number of head taps is the sizing parameter ``HEAD_TAPS`` (12 to 24 is
+accepted). The window taps follow the head taps, so the taps number
+``HEAD_TAPS`` + 24 in all.
+
+Estimate pipeline
+~~~~~~~~~~~~~~~~~
+
+The DAC port register is stage 0. Stages 1 to 7 advance with it:
+
+===== ===================================================================
+stage work
+===== ===================================================================
+1     head tap select from the head line, window rotation from the SRAM
+      read data, zero for samples from before the reset
+2     partial products with the taps as they stand
+3-5   carry-save reduction of each output's 40 products
+6     final carry-propagate add and rounding
+7     estimate register, two 17-bit values
+===== ===================================================================
+
+At the advance edge that ends cycle T(q) + 1, stage s loads the data of
+estimate E[q + 8 - s]. The estimate register therefore holds E[j] in every
+cycle after the advance that follows PCS pair j - 1, which is the estimate
+that the interface assigns to an ADC pair.
+
+Sizes and margins
+-----------------
+
+Precoder
+~~~~~~~~
+
+The output is bits [9:2] of 128 x - t y + 2, so the recurrence needs only
+10-bit arithmetic. Each symbol is a 4 x 8 multiply-add in carry-save form and
+one 10-bit carry-propagate add, and two of them stand in series in one cycle.
+The wrap makes the recurrence nonlinear, so it can't be split over cycles or
+computed ahead. It is the one path of the design that can't be pipelined.
+
+Widths
+~~~~~~
+
+================================ ======== ====================================
+quantity                         bits     reason
+================================ ======== ====================================
+product c y                      17       10-bit tap, 8-bit sample, |c y| at
+                                          most 2^16
+sum S of 40 products             23       40 x 2^16 < 2^22
+estimate E = (S + 32) >>> 6      17
+a - E - bw                       19       before saturation to 11 bits
+tap update                       19       |e_0 s_0 + e_1 s_1| <= 256, shifted
+                                          by at most 10
+accumulator                      20       saturating, tap = bits [19:10]
+================================ ======== ====================================
+
+The step sizes stop at 10 because a larger shift would let one update span
+the whole accumulator.
+
+Echo budget
+~~~~~~~~~~~
+
+The echo of a precoded pair can reach the ADC 10 cycles after the pair
+leaves the DAC port, which is 12 cycles after its PCS pair. The gearbox
+drives ``pcs_valid`` and ``adc_valid`` high on the same cycles, 225 of every
+256, with at most 2 gaps in any 10 consecutive cycles. The 11 cycles between
+the PCS pair and the ADC pair therefore hold at least 8 other pairs, and the
+shortest echo is 9 pairs (18 symbols) old.
+
+The estimate register holds E[j] when ADC pair j meets it, and with seven
+advance stages after the DAC register the newest pair that E[j] can contain
+is pair j - 8, 16 symbols old. ``HEAD_DELAY`` therefore starts at 16, which
+leaves one pair of margin below the shortest echo. A head at 16 to 47 with
+16 taps covers echo delays of 16 to 62 symbols.
+
+Window range
+~~~~~~~~~~~~
+
+Pair q is written into the history at the end of cycle T(q) + 2, as two bytes
+of one row. The read for E[q + 7] is issued at the advance edge that ends
+cycle T(q - 1) + 1, one advance before stage 1 takes its data. At that edge
+the history holds every pair up to q - 3, and pair q - 2 may be written at
+the same edge. The read takes two neighbouring rows, one even and one odd,
+and the window uses samples 2q + 9 - w to 2q + 15 - w. Three conditions fix
+the range of the window delay w:
+
+- every sample of the window is written already, so w >= 20,
+- neither row read is the row written at the same edge, so w >= 28 (and on
+  the far side, after the 128 rows wrap, w <= 1029),
+- no sample of the window has been overwritten, so w <= 1035.
+
+The legal range is 28 to 1029, checked for every write position by a short
+enumeration, and the register file clamps ``WIN_DELAYk`` into it. Because a
+delay outside the range can't be stored, a read never meets the write of
+its row.
+
+Sign delay
+~~~~~~~~~~
+
+The signs of the samples behind an estimate must meet the errors of the
+same ADC pair. From the estimate register (cycle A + 1 for an ADC pair
+accepted in cycle A) the FFE pair leaves at A + 3, its error arrives
+``ERR_DELAY`` cycles later, is registered at the east port and again near
+the taps, and the accumulators take it at the end of the second cycle after
+it arrives. The signs are therefore delayed by ``ERR_DELAY`` + 4 cycles,
+4 to 20, in a line of 45 bits (the 17 head samples and 7 samples of each
+window).
+
+Clocks, resets and modes
+------------------------
+
+======= ======= ==================== ============================================
+clock   port    period               domain
+======= ======= ==================== ============================================
+clk     clk     1.25 ns, 10 ns shift datapath, SRAMs, every east and west port
+hclk    hclk    5.0 ns, 10 ns shift  AHB-Lite slave and register file
+======= ======= ==================== ============================================
+
+The clocks are asynchronous. The modes are ``func`` and ``shift``; in shift
+both clocks run at 100 MHz and ``scan_en`` and ``test_mode`` are held at 1.
+There is no capture mode, so at-speed capture is not signed off.
+
+``rst_n`` is asserted asynchronously into a two-flop reset synchroniser and
+released on the second clk edge after it rises. Every other clk flop takes
+the synchronised reset synchronously, or has no reset where it holds data
+qualified by a valid bit, so that every functional flop can become an ASAP7
+scan flop. ``hresetn`` is synchronous to hclk and goes straight to the AHB
+slave. Every clock-gate enable is ORed with its domain's reset so that the
+gated flops see it. ``test_mode`` bypasses the reset synchroniser.
+
+The configuration crosses to clk in one four-phase handshake. The hclk side
+sends a holding copy that no reset clears and that reloads only while the
+handshake is idle on both sides, so the clk side never takes a mixture of
+old and new fields, even when ``hresetn`` falls in mid-transfer. A transfer
+starts after every register write, after ``hresetn`` ends, and whenever the
+clk domain is not ready. The clk domain is not ready from ``rst_n`` until
+the first transfer after it has landed, and in that time it accepts no pair.
+The reset lengths and the bound on the time to the first accepted pair are
+in doc/interface.rst.
+
+Floorplan
+---------
+
+The outline is a 4:3 rectangle, wide, at 46% utilization at the floorplan.
+The figures below are from the first synthesis at full size.
+
+The precoder sits at the west edge beside its pins, with the head line and
+its products just east of it. The four SRAM copies stand upright in a
+central band, two against the north edge and two against the south edge.
+The two SRAMs of a copy face each other, one mirrored, so that both pin
+edges open onto one channel that holds that copy's write register and
+aligner. The window products and their tap accumulators sit between the
+north and south copies, the reduction in the centre, and the output stage
+and the error registers at the east edge. The register file and the
+crossing sit in the northeast corner under the AHB pins.
+
+========================= ======================================================
+side                      pins
+========================= ======================================================
+west                      ``pcs_sym``, ``pcs_valid``, ``dac_sample``, ``dac_valid``
+east                      ``adc_*``, ``ffe_*``, ``err_*``
+north                     AHB-Lite, ``hclk``, ``hresetn``
+south, west end           ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``,
+                          ``scan_out``
+southwest corner          ``clk``
+========================= ======================================================
+
+Clock and power
+---------------
+
+The clock enters at the southwest corner and is carried on a buffered trunk
+to the centre of the register mass, where the tree is built. Insertion delay
+must stay at most 350 ps and skew at most 80 ps at every corner. The SRAM
+clock pins join the register tree. Clock gates are few and large: the
+echo pipeline (enabled by the advance), the tap accumulators and the
+register file. Flops and clock buffers are LVT, and SLVT is kept to at most
+28% of the cells.
+
+The power grid has M1 and M2 rails, M5 and M6 straps, sparse M7 straps, and
+M8 and M9 straps that are the block's supply pins for the top. Each SRAM's
+M4 supply pins are joined by M5 straps over it. Signals use M1 to M7. Static
+IR drop must stay at most 3% on each rail, with each SRAM taken at 1.5 mW.
+
+Test
+----
+
+Every functional flop is a scan flop. There are eight chains, each of one
+clock domain (seven on clk, one on hclk), stitched by placement after global
+placement. The ASAP7 scan flop has only an inverting output, so the chains
+invert. No chain ends on the first stage of a synchroniser.
