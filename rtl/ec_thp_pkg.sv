@@ -28,4 +28,34 @@ package ec_thp_pkg;
     logic bw_clear;
   } cfg_t;
 
+  // register file
+  localparam logic [31:0] ID_VALUE = 32'h4543_0100;
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_CTRL = 12'h004;
+  localparam logic [11:0] ADDR_STATUS = 12'h008;
+  localparam logic [11:0] ADDR_THP_TAP = 12'h010;
+  localparam logic [11:0] ADDR_HEAD_DELAY = 12'h014;
+  localparam logic [11:0] ADDR_ERR_DELAY = 12'h018;
+  localparam logic [11:0] ADDR_STEP = 12'h01C;
+  localparam logic [11:0] ADDR_WIN_DELAY0 = 12'h020;
+  localparam logic [11:0] ADDR_TAP0 = 12'h100;
+  localparam logic [11:0] ADDR_BW = 12'h1A0;
+
+  // readback index of the baseline-wander accumulator
+  localparam int BW_INDEX = TAPS;
+
+  // register file reset values, as the clk domain takes them
+  localparam cfg_t CFG_RESET = '{
+    thp_tap: 4'd0,
+    head_delay: 6'd16,
+    win_delay: {11'd50, 11'd44, 11'd38, 11'd32},
+    err_delay: 5'd0,
+    tap_step: 4'd0,
+    bw_step: 4'd0,
+    tap_adapt: 1'b0,
+    bw_adapt: 1'b0,
+    tap_clear: 1'b0,
+    bw_clear: 1'b0
+  };
+
 endpackage
