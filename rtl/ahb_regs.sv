@@ -46,7 +46,8 @@ module ahb_regs
   typedef enum logic [1:0] {
     READ_IDLE,
     READ_RETRY,
-    READ_TAP
+    READ_TAP,
+    READ_CONFIRM
   } read_state_t;
 
   // registers
@@ -170,6 +171,10 @@ module ahb_regs
     bw_step_next = (merged[11:8] > 4'(STEP_MAX)) ? 4'(STEP_MAX) : merged[11:8];
   end
 
+  // Icarus cannot select members of a struct parameter, so the reset values go through a signal.
+  cfg_t reset_cfg;
+  assign reset_cfg = CFG_RESET;
+
   // register file clock gate
   logic reg_clk;
 
@@ -182,14 +187,14 @@ module ahb_regs
 
   always_ff @(posedge reg_clk) begin
     if (!hresetn) begin
-      tap_adapt <= CFG_RESET.tap_adapt;
-      bw_adapt <= CFG_RESET.bw_adapt;
-      thp_tap <= CFG_RESET.thp_tap;
-      head_delay <= CFG_RESET.head_delay;
-      err_delay <= CFG_RESET.err_delay;
-      tap_step <= CFG_RESET.tap_step;
-      bw_step <= CFG_RESET.bw_step;
-      win_delay <= CFG_RESET.win_delay;
+      tap_adapt <= reset_cfg.tap_adapt;
+      bw_adapt <= reset_cfg.bw_adapt;
+      thp_tap <= reset_cfg.thp_tap;
+      head_delay <= reset_cfg.head_delay;
+      err_delay <= reset_cfg.err_delay;
+      tap_step <= reset_cfg.tap_step;
+      bw_step <= reset_cfg.bw_step;
+      win_delay <= reset_cfg.win_delay;
     end else if (reg_write) begin
       case (access_word[3:0])
         WORD_CTRL[3:0]: begin
@@ -218,8 +223,8 @@ module ahb_regs
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
       pending <= 1'b1;
-      tap_clear <= 1'b0;
-      bw_clear <= 1'b0;
+      tap_clear <= reset_cfg.tap_clear;
+      bw_clear <= reset_cfg.bw_clear;
     end else begin
       if (transfer_started) begin
         pending <= 1'b0;
@@ -240,18 +245,19 @@ module ahb_regs
     end
   end
 
-  assign cfg_hclk = '{
-    thp_tap: thp_tap,
-    head_delay: head_delay,
-    win_delay: win_delay,
-    err_delay: err_delay,
-    tap_step: tap_step,
-    bw_step: bw_step,
-    tap_adapt: tap_adapt,
-    bw_adapt: bw_adapt,
-    tap_clear: tap_clear,
-    bw_clear: bw_clear
-  };
+  always_comb begin
+    cfg_hclk.thp_tap = thp_tap;
+    cfg_hclk.head_delay = head_delay;
+    cfg_hclk.win_delay = win_delay;
+    cfg_hclk.err_delay = err_delay;
+    cfg_hclk.tap_step = tap_step;
+    cfg_hclk.bw_step = bw_step;
+    cfg_hclk.tap_adapt = tap_adapt;
+    cfg_hclk.bw_adapt = bw_adapt;
+    cfg_hclk.tap_clear = tap_clear;
+    cfg_hclk.bw_clear = bw_clear;
+  end
+
 
   // readback request
   assign rb_request = read_state == READ_TAP;
@@ -296,15 +302,23 @@ module ahb_regs
         READ_TAP: begin
           if (!clk_ready_hclk) begin
             read_state <= READ_IDLE;
-          end else if (rb_done) begin
-            read_state <= READ_IDLE;
-            hrdata <= {{12{rb_data_hclk[19]}}, rb_data_hclk};
           end else begin
             hreadyout <= 1'b0;
+            if (rb_done) begin
+              read_state <= READ_CONFIRM;
+            end
           end
         end
 
-        default: read_state <= READ_IDLE;
+        // A clk reset raises rb_ack and drops ready in the same cycle, and
+        // the two synchronisers can resolve one hclk cycle apart. Checking
+        // ready once more keeps a stale rb_data_hclk from being answered.
+        READ_CONFIRM: begin
+          read_state <= READ_IDLE;
+          if (clk_ready_hclk) begin
+            hrdata <= {{12{rb_data_hclk[19]}}, rb_data_hclk};
+          end
+        end
       endcase
     end
   end

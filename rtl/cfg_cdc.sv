@@ -171,12 +171,11 @@ module cfg_cdc
   // index first, data one cycle later
   assign rb_capture = rb_index_valid & rb_req_clk & ~rb_ack;
 
-  // rb_ack resets low, unlike cfg_ack. A request left standing is answered
-  // after the reset, by which time the read has already returned 0 because
-  // ready fell.
+  // rb_ack is held high in reset for the same reason as cfg_ack. rb_hold is
+  // left alone, and ahb_regs answers 0 because ready fell with it.
   always_ff @(posedge clk) begin
     if (!clk_rst_n) begin
-      rb_ack <= 1'b0;
+      rb_ack <= 1'b1;
       rb_index_valid <= 1'b0;
     end else begin
       rb_index_valid <= rb_req_clk & ~rb_ack;

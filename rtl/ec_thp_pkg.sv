@@ -45,17 +45,15 @@ package ec_thp_pkg;
   localparam int BW_INDEX = TAPS;
 
   // register file reset values, as the clk domain takes them
-  localparam cfg_t CFG_RESET = '{
-    thp_tap: 4'd0,
-    head_delay: 6'd16,
-    win_delay: {11'd50, 11'd44, 11'd38, 11'd32},
-    err_delay: 5'd0,
-    tap_step: 4'd0,
-    bw_step: 4'd0,
-    tap_adapt: 1'b0,
-    bw_adapt: 1'b0,
-    tap_clear: 1'b0,
-    bw_clear: 1'b0
+  localparam cfg_t CFG_RESET = {
+    4'd0,                               // thp_tap
+    6'd16,                              // head_delay
+    {11'd50, 11'd44, 11'd38, 11'd32},   // win_delay, 3 down to 0
+    5'd0,                               // err_delay
+    4'd0,                               // tap_step
+    4'd0,                               // bw_step
+    4'b0000                             // adapt and clear bits
   };
+
 
 endpackage
