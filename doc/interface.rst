@@ -228,6 +228,12 @@ next cycle. A transfer takes at most 8 hclk cycles from its start to the end
 of CFG_BUSY. Writes made while a transfer is in flight are carried by the
 next one, so the clk domain always ends with the register file's values.
 
+A pair already in the pipeline when a transfer lands is finished partly
+with the old and partly with the new fields, because each field is used at
+its own stage. The outputs follow the new configuration exactly from the
+eighth PCS pair accepted after the landing, and errors accepted from the
+second cycle after it use the new step sizes and adapt bits.
+
 TAP_CLEAR and BW_CLEAR are carried by the next transfer that starts after
 they are written. When it lands, the cleared accumulators read 0 from the
 second cycle after it, and the clear wins over an update in the same cycle.
