@@ -28,11 +28,13 @@
   "more_resets": [{"port": "hresetn", "active": "low", "sync": true}],
   "bench": {
     "top": "ec_thp_tb",
-    "files": ["model/ec_thp_model.sv", "tb/fakeregfile_64x64.sv", "tb/ec_thp_tb.sv"],
+    "files": ["model/ec_thp_model.sv", "tb/fakeregfile_64x64.sv", "tb/ahb_checker.sv", "tb/ec_thp_tb.sv"],
     "inc": [],
     "data": [],
+    "timescale": "1ns/1ps",
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=gaps", "+test=adapt0", "+test=adapt16", "+test=ahb",
+                 "+test=resets", "+test=precoder", "+test=extremes"]
   },
   "spec": "doc/interface.rst",
   "model": "model/ec_thp_model.sv",

@@ -1,0 +1,1367 @@
+`timescale 1ns/1ps
+
+// ec_thp top-level bench, checked against ec_thp_model_pkg
+
+module ec_thp_tb;
+  import ec_thp_model_pkg::*;
+
+  localparam int LOG = 16384;
+  localparam int LAG = 160;
+  localparam int HORIZON = 48;
+
+  // clocks and resets
+  real clk_period = 1.25;
+  real hclk_period = 5.0;
+  real hclk_offset = 0.0;
+  logic clk = 0;
+  logic hclk = 0;
+  logic rst_n = 0;
+  logic hresetn = 0;
+  longint clk_cycle = 0;
+  longint hclk_cycle = 0;
+
+  // ports
+  logic [3:0]  pcs_sym = '0;
+  logic        pcs_valid = 0;
+  logic [15:0] dac_sample;
+  logic        dac_valid;
+  logic [19:0] adc_sample = '0;
+  logic        adc_valid = 0;
+  logic [21:0] ffe_sample;
+  logic        ffe_valid;
+  logic [15:0] err_sample = '0;
+  logic        err_valid = 0;
+  logic        hsel = 0;
+  logic [11:0] haddr = '0;
+  logic [1:0]  htrans = '0;
+  logic        hwrite = 0;
+  logic [2:0]  hsize = 3'd2;
+  logic [31:0] hwdata = '0;
+  logic        hready;
+  logic [31:0] hrdata;
+  logic        hreadyout;
+  logic        hresp;
+  logic        scan_en = 0;
+  logic        test_mode = 0;
+  logic [7:0]  scan_in = '0;
+  logic [7:0]  scan_out;
+
+  // another slave's wait state, when the bench wants one
+  logic hready_forced = 0;
+  logic hready_force_on = 0;
+  assign hready = hready_force_on ? hready_forced : hreadyout;
+
+  ec_thp dut (
+    .clk, .rst_n, .hclk, .hresetn,
+    .scan_en, .test_mode, .scan_in, .scan_out,
+    .pcs_sym, .pcs_valid, .dac_sample, .dac_valid,
+    .adc_sample, .adc_valid, .ffe_sample, .ffe_valid, .err_sample, .err_valid,
+    .hsel, .haddr, .htrans, .hwrite, .hsize, .hwdata, .hready, .hrdata, .hreadyout, .hresp
+  );
+
+  ahb_checker bus_rules (
+    .hclk, .hresetn, .hsel, .haddr, .htrans, .hwrite, .hsize, .hwdata, .hready,
+    .hrdata, .hreadyout, .hresp
+  );
+
+  // run state
+  string test_name = "workload";
+  int seed = 1;
+  int errors = 0;
+  int notes_printed = 0;
+  ec_thp_model model;
+  ec_thp_regs regs;
+
+  function automatic void fail(string what);
+    errors++;
+    if (errors <= 30) $display("MISMATCH %t: %s", $time, what);
+  endfunction
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", clk_period));
+    model = new();
+    regs = new();
+  end
+
+  always @(posedge clk) clk_cycle <= clk_cycle + 1;
+  always @(posedge hclk) hclk_cycle <= hclk_cycle + 1;
+
+  // ---------------------------------------------------------------------
+  // clk-side stimulus
+
+  // the 225-in-256 strobe: 31 gaps, never more than 2 in 10 cycles
+  bit strobe_gap[256];
+  initial begin
+    foreach (strobe_gap[c]) strobe_gap[c] = 0;
+    for (int g = 0; g < 31; g++) strobe_gap[(g * 256) / 31] = 1;
+  end
+
+  bit pcs_on = 0;
+  bit adc_on = 0;
+  bit err_on = 0;
+  bit pcs_strobe = 0;
+  bit adc_strobe = 0;
+  int pcs_phase = 0;
+  int adc_phase = 0;
+  longint pcs_gap_cycles[$];
+  longint adc_gap_cycles[$];
+
+  // symbols: random, or from a queue of pairs when one is given
+  bit symbols_queued = 0;
+  logic [3:0] symbol_queue[$];
+
+  // echo channel, in symbols, with gains in canceller tap units
+  int echo_delay[$];
+  int echo_gain[$];
+  int far_amplitude = 16;
+  int dc_offset = 0;
+  int adc_mode = 0;          // 0 channel, 1 extremes, 2 random full range
+
+  // errors: 0 slicer, 1 extremes, 2 only what is injected
+  int err_mode = 0;
+  int err_delay_used = 0;
+  bit inject_now = 0;
+  logic [15:0] inject_value = '0;
+
+  // what the bench knows of acceptance
+  bit bench_ready = 0;
+  bit await_first_pair = 0;
+  longint ready_cycle = -1;
+  longint rst_rise_cycle = -1;
+  longint bench_pairs = 0;
+  int observed[HISTORY];
+  longint observed_count = 0;
+  logic [22:0] ffe_seen[64];
+
+  // logs, for the model to follow LAG cycles behind
+  port_in_t log_in[LOG];
+  port_out_t log_out[LOG];
+  bit log_check[LOG];
+  bit check_outputs = 0;
+
+  // throughput counts
+  longint measure_from = -1;
+  longint measure_to = -1;
+  longint dac_pairs_measured = 0;
+  longint ffe_pairs_measured = 0;
+
+  // gap coverage: pairs accepted before each PCS gap, by residue
+  bit gap_residue[64];
+  bit count_gaps = 0;
+
+  function automatic int clip(int value, int low, int high);
+    return value < low ? low : value > high ? high : value;
+  endfunction
+
+  function automatic bit in_gap_list(ref longint gaps[$], longint c);
+    while (gaps.size() > 0 && gaps[0] < c) void'(gaps.pop_front());
+    return gaps.size() > 0 && gaps[0] == c;
+  endfunction
+
+  function automatic int observed_sample(longint n);
+    if (n < 0 || n >= observed_count) return 0;
+    return observed[n % HISTORY];
+  endfunction
+
+  // far-end level of each ADC sample, for the slicer
+  int far_sent[64][2];
+  int far_level = 0;
+
+  function automatic int adc_value(longint n);
+    longint sum;
+    int far;
+    far_level = 0;
+    case (adc_mode)
+      1: begin
+        case ($urandom % 4)
+          0: return -512;
+          1: return 511;
+          2: return -511;
+          default: return int'($urandom % 1024) - 512;
+        endcase
+      end
+      2: return int'($urandom % 1024) - 512;
+      default: begin
+        sum = 0;
+        foreach (echo_delay[m]) sum += longint'(echo_gain[m]) * longint'(observed_sample(n - echo_delay[m]));
+        far = far_amplitude * (2 * int'($urandom % 4) - 3);
+        far_level = far;
+        return clip(int'((sum + 32) >>> 6) + far + dc_offset, -512, 511);
+      end
+    endcase
+  endfunction
+
+  // The slicer decides right once the echo is gone, so it is given the level
+  // that was sent. That keeps adaptation on track from the start.
+  function automatic int slicer_error(int f, int level);
+    return clip(f - level, -128, 127);
+  endfunction
+
+  function automatic int extreme_error();
+    case ($urandom % 4)
+      0: return -128;
+      1: return 127;
+      2: return -1;
+      default: return int'($urandom % 256) - 128;
+    endcase
+  endfunction
+
+  always @(negedge clk) clk_tick();
+
+  function automatic void clk_tick();
+    longint m;
+    port_out_t seen;
+    port_in_t applied;
+    logic [22:0] source;
+    int slot;
+    longint j;
+
+    m = clk_cycle;
+    slot = int'(m % LOG);
+
+    // outputs of this cycle
+    seen.dac_valid = dac_valid;
+    seen.dac_sample = dac_sample;
+    seen.ffe_valid = ffe_valid;
+    seen.ffe_sample = ffe_sample;
+
+    // after rst_n the first DAC pair marks pair 0
+    if (!bench_ready && await_first_pair && rst_n && dac_valid === 1'b1) begin
+      ready_cycle = m - 2;
+      bench_ready = 1;
+      await_first_pair = 0;
+      bench_pairs = 0;
+      for (longint c = ready_cycle; c < m; c++) begin
+        log_in[c % LOG].ready = 1;
+        if (log_in[c % LOG].pcs_valid) bench_pairs++;
+      end
+      push_land(ready_cycle, 1);
+    end
+
+    if (bench_ready && dac_valid === 1'b1) begin
+      observed[observed_count % HISTORY] = int'($signed(dac_sample[7:0]));
+      observed[(observed_count + 1) % HISTORY] = int'($signed(dac_sample[15:8]));
+      observed_count += 2;
+    end
+    ffe_seen[m % 64] = {ffe_valid === 1'b1, ffe_sample};
+
+
+    if (measure_from >= 0 && m >= measure_from && m < measure_to) begin
+      if (dac_valid === 1'b1) dac_pairs_measured++;
+      if (ffe_valid === 1'b1) ffe_pairs_measured++;
+    end
+
+    // inputs of this cycle
+    applied = '0;
+    applied.in_reset = !rst_n;
+    applied.ready = bench_ready && rst_n;
+
+    applied.pcs_valid = pcs_on && !(pcs_strobe && strobe_gap[(m + pcs_phase) % 256])
+                        && !in_gap_list(pcs_gap_cycles, m);
+    if (symbols_queued) begin
+      if (applied.pcs_valid && symbol_queue.size() > 0) applied.pcs_sym = symbol_queue.pop_front();
+      else applied.pcs_valid = 0;
+    end else begin
+      applied.pcs_sym = 4'($urandom);
+    end
+    if (count_gaps && pcs_on && !applied.pcs_valid) gap_residue[bench_pairs % 64] = 1;
+
+    applied.adc_valid = adc_on && !(adc_strobe && strobe_gap[(m + adc_phase) % 256])
+                        && !in_gap_list(adc_gap_cycles, m);
+    j = bench_ready ? bench_pairs : 0;
+    applied.adc_sample[9:0] = 10'(adc_value(2 * j));
+    far_sent[m % 64][0] = far_level;
+    applied.adc_sample[19:10] = 10'(adc_value(2 * j + 1));
+    far_sent[m % 64][1] = far_level;
+
+    source = ffe_seen[(m - err_delay_used) % 64];
+    if (inject_now) begin
+      applied.err_valid = 1;
+      applied.err_sample = inject_value;
+      inject_now = 0;
+    end else if (err_on && err_mode == 1) begin
+      applied.err_valid = source[22];
+      applied.err_sample = {8'(extreme_error()), 8'(extreme_error())};
+    end else if (err_on && err_mode == 0 && source[22]) begin
+      applied.err_valid = 1;
+      applied.err_sample = {8'(slicer_error(int'($signed(source[21:11])), far_sent[(m - err_delay_used - 3) % 64][1])),
+                            8'(slicer_error(int'($signed(source[10:0])), far_sent[(m - err_delay_used - 3) % 64][0]))};
+    end
+
+    pcs_valid = applied.pcs_valid;
+    pcs_sym = applied.pcs_sym;
+    adc_valid = applied.adc_valid;
+    adc_sample = applied.adc_sample;
+    err_valid = applied.err_valid;
+    err_sample = applied.err_sample;
+
+    if (applied.ready && applied.pcs_valid) bench_pairs++;
+
+    log_in[slot] = applied;
+    log_out[slot] = seen;
+    log_check[slot] = check_outputs;
+
+    run_checker(m);
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // checker: the model follows LAG cycles behind the ports
+
+  typedef struct {
+    longint cycle;
+    bit search;
+    model_cfg_t cfg;
+    bit tap_clear;
+    bit bw_clear;
+    // search: up to two landings, in order; the first may not happen
+    int landings;
+    longint low[2];
+    longint high[2];
+    model_cfg_t landing_cfg[2];
+    bit optional[2];
+  } checker_event_t;
+
+  typedef struct {
+    int k;
+    longint first;
+    longint last;
+    int value;
+  } live_read_t;
+
+  checker_event_t events[$];
+  live_read_t live_reads[$];
+  longint check_next = 0;
+  longint cycles_compared = 0;
+  longint landings_found = 0;
+
+  function automatic void push_land(longint cycle, bit from_registers);
+    checker_event_t ev;
+    ev = '{default: '0};
+    ev.cycle = cycle;
+    ev.search = 0;
+    if (from_registers) regs.take(ev.cfg, ev.tap_clear, ev.bw_clear);
+    else ev.cfg = reset_cfg();
+    events.push_back(ev);
+  endfunction
+
+  function automatic string describe(port_out_t value);
+    return $sformatf("dac %0b/%h ffe %0b/%h", value.dac_valid, value.dac_sample,
+                     value.ffe_valid, value.ffe_sample);
+  endfunction
+
+  function automatic void compare_cycle(ec_thp_model target, longint c);
+    port_out_t expected;
+    expected = target.step(log_in[c % LOG]);
+    if (!log_check[c % LOG]) return;
+    cycles_compared++;
+    if (expected !== log_out[c % LOG])
+      fail($sformatf("cycle %0d: expected %s, got %s", c, describe(expected), describe(log_out[c % LOG])));
+  endfunction
+
+  // mismatches of a trial from cycle first to last, with landings placed
+  function automatic int replay(ec_thp_model trial, longint first, longint last,
+                                longint land0, model_cfg_t cfg0, longint land1, model_cfg_t cfg1,
+                                output longint first_bad);
+    port_out_t expected;
+    int bad;
+    bad = 0;
+    first_bad = last + 1;
+    for (longint c = first; c <= last; c++) begin
+      if (c == land0) trial.land(cfg0, 0, 0);
+      if (c == land1) trial.land(cfg1, 0, 0);
+      expected = trial.step(log_in[c % LOG]);
+      if (log_check[c % LOG] && expected !== log_out[c % LOG]) begin
+        if (bad == 0) first_bad = c;
+        bad++;
+      end
+    end
+    return bad;
+  endfunction
+
+  // An unseen landing is placed at every cycle of its window until the
+  // outputs agree. A configuration that lands in parts agrees nowhere.
+  function automatic void search_landing(checker_event_t ev, longint last);
+    ec_thp_model trial, best;
+    longint first_bad, ignored, start0, stop1;
+    int bad, fewest;
+    bit found;
+
+    trial = new();
+    best = new();
+    fewest = 1 << 30;
+    found = 0;
+    start0 = ev.optional[0] ? ev.low[0] - 1 : ev.low[0];
+
+    for (longint l0 = start0; l0 <= ev.high[0] && !found; l0++) begin
+      trial.copy_from(model);
+      bad = replay(trial, check_next, last, l0 < ev.low[0] ? -1 : l0, ev.landing_cfg[0], -1, ev.landing_cfg[0],
+                   first_bad);
+      if (ev.landings == 1) begin
+        if (bad < fewest) begin
+          fewest = bad;
+          best.copy_from(trial);
+        end
+        if (bad == 0) found = 1;
+        continue;
+      end
+      stop1 = first_bad < ev.high[1] ? first_bad : ev.high[1];
+      for (longint l1 = first_bad - 8; l1 <= stop1 && !found; l1++) begin
+        if (l1 < ev.low[1] || l1 <= l0) continue;
+        trial.copy_from(model);
+        bad = replay(trial, check_next, last, l0 < ev.low[0] ? -1 : l0, ev.landing_cfg[0], l1,
+                     ev.landing_cfg[1], ignored);
+        if (bad < fewest) begin
+          fewest = bad;
+          best.copy_from(trial);
+        end
+        if (bad == 0) found = 1;
+      end
+    end
+
+    if (found) landings_found++;
+    else fail($sformatf("no landing in cycles %0d..%0d explains the outputs up to cycle %0d (best has %0d mismatches)",
+                        ev.low[0], ev.high[ev.landings - 1], last, fewest));
+    cycles_compared += last - check_next + 1;
+    model.copy_from(best);
+    check_next = last + 1;
+  endfunction
+
+  function automatic void run_checker(longint m);
+    longint last;
+    while (check_next <= m - LAG) begin
+      if (events.size() > 0 && events[0].cycle <= check_next) begin
+        if (!events[0].search) begin
+          model.land(events[0].cfg, events[0].tap_clear, events[0].bw_clear);
+          void'(events.pop_front());
+          continue;
+        end
+        last = events[0].high[events[0].landings - 1] + HORIZON;
+        if (events.size() > 1 && events[1].cycle - 1 < last) last = events[1].cycle - 1;
+        if (m - 2 < last) break;
+        search_landing(events[0], last);
+        void'(events.pop_front());
+        continue;
+      end
+      compare_cycle(model, check_next);
+      check_next++;
+    end
+
+    while (live_reads.size() > 0 && live_reads[0].last + 2 < check_next) begin
+      live_read_t read;
+      read = live_reads.pop_front();
+      if (!model.held_between(read.k, read.first - 2, read.last + 1, read.value))
+        fail($sformatf("%s read %0d (%h) during cycles %0d..%0d, model held %0d..%0d",
+                       read.k == TAPS ? "BW" : $sformatf("TAP%0d", read.k), read.value, read.value,
+                       read.first, read.last, model.logged(read.k, read.first), model.logged(read.k, read.last)));
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // AHB master, driven 1 ns after the rising edge and sampled at the falling one
+
+  typedef struct {
+    bit sel;
+    logic [1:0] trans;
+    bit write;
+    logic [11:0] addr;
+    logic [2:0] size;
+    logic [31:0] wdata;
+  } ahb_xfer_t;
+
+  logic [31:0] bus_rdata[$];
+  logic [31:0] bus_expected[$];
+  longint bus_first[$];
+  longint bus_last[$];
+
+  function automatic ahb_xfer_t xfer(bit write, logic [11:0] addr, logic [31:0] wdata = 0, logic [2:0] size = 2);
+    ahb_xfer_t x;
+    x.sel = 1;
+    x.trans = 2'b10;
+    x.write = write;
+    x.addr = addr;
+    x.size = size;
+    x.wdata = wdata;
+    return x;
+  endfunction
+
+  function automatic ahb_xfer_t idle_xfer(bit sel = 0, logic [1:0] trans = 2'b00);
+    ahb_xfer_t x;
+    x = xfer(0, 12'h000);
+    x.sel = sel;
+    x.trans = trans;
+    return x;
+  endfunction
+
+  task automatic hclk_sync();
+    @(posedge hclk);
+    #1;
+  endtask
+
+  task automatic wait_hclk(int n);
+    repeat (n) @(posedge hclk);
+    #1;
+  endtask
+
+  task automatic wait_clk(int n);
+    repeat (n) @(posedge clk);
+    #0.1;
+  endtask
+
+  function automatic void drive_address(ahb_xfer_t x);
+    hsel = x.sel;
+    htrans = x.trans;
+    hwrite = x.write;
+    haddr = x.addr;
+    hsize = x.size;
+  endfunction
+
+  // Runs transfers back to back. Read data goes to bus_rdata, and the clk
+  // cycles of each address phase and response to bus_first and bus_last.
+  task automatic ahb_run(ahb_xfer_t xfers[$], bit sync = 1);
+    int address, data;
+    int count;
+    count = xfers.size();
+    bus_rdata.delete();
+    bus_expected.delete();
+    bus_first.delete();
+    bus_last.delete();
+    for (int n = 0; n < count; n++) begin
+      bus_rdata.push_back('0);
+      bus_expected.push_back('0);
+      bus_first.push_back(0);
+      bus_last.push_back(0);
+    end
+    address = 0;
+    data = -1;
+    if (sync) hclk_sync();
+    forever begin
+      if (address < count) drive_address(xfers[address]);
+      else drive_address(idle_xfer());
+      hwdata = (data >= 0 && xfers[data].write) ? xfers[data].wdata : $urandom;
+      @(negedge hclk);
+      if (hready) begin
+        if (data >= 0) begin
+          bus_last[data] = clk_cycle;
+          if (xfers[data].write) void'(regs.write(xfers[data].addr, xfers[data].size, xfers[data].wdata));
+          else begin
+            bus_rdata[data] = hrdata;
+            bus_expected[data] = regs.read(xfers[data].addr);
+          end
+        end
+        data = -1;
+        if (address < count) begin
+          if (xfers[address].sel && xfers[address].trans[1] && hresetn) data = address;
+          bus_first[address] = clk_cycle;
+          address++;
+        end
+      end
+      @(posedge hclk);
+      #1;
+      if (address >= count && data < 0) break;
+    end
+    drive_address(idle_xfer());
+  endtask
+
+  task automatic reg_write(logic [11:0] addr, logic [31:0] value, logic [2:0] size = 2);
+    ahb_xfer_t xs[$];
+    xs.push_back(xfer(1, addr, value, size));
+    ahb_run(xs);
+  endtask
+
+  // expected read data, or a live read handed to the checker
+  function automatic void judge_read(logic [11:0] addr, logic [31:0] value, logic [31:0] expected,
+                                     longint first, longint last, bit expect_ready = 1);
+    int k;
+    if (regs.is_live(addr)) begin
+      k = int'(addr[11:2]) - 'h40;
+      if (value[31:20] != {12{value[19]}})
+        fail($sformatf("live read %h: %h is not 20 bits sign-extended", addr, value));
+      if (!expect_ready) begin
+        if (value != 0) fail($sformatf("live read %h while not ready gave %h", addr, value));
+        return;
+      end
+      live_reads.push_back('{k, first, last, int'(value)});
+      return;
+    end
+    if ({addr[11:2], 2'b00} == 12'h008) return;
+    if (value !== expected) fail($sformatf("read %h: expected %h, got %h", addr, expected, value));
+  endfunction
+
+  task automatic reg_read(logic [11:0] addr, output logic [31:0] value);
+    ahb_xfer_t xs[$];
+    xs.push_back(xfer(0, addr));
+    ahb_run(xs);
+    value = bus_rdata[0];
+    judge_read(addr, value, bus_expected[0], bus_first[0], bus_last[0]);
+  endtask
+
+  task automatic read_all_registers();
+    logic [31:0] value;
+    for (int a = 0; a <= 'h2C; a += 4) reg_read(12'(a), value);
+  endtask
+
+  task automatic read_all_taps();
+    logic [31:0] value;
+    for (int k = 0; k <= TAPS; k++) reg_read(12'('h100 + 4 * k), value);
+  endtask
+
+  task automatic wait_cfg_idle();
+    logic [31:0] status;
+    for (int tries = 0; tries < 40; tries++) begin
+      reg_read(12'h008, status);
+      if (!status[1]) return;
+    end
+    fail("STATUS.CFG_BUSY stayed set");
+  endtask
+
+  // After configuration writes with traffic paused: wait for the transfer and
+  // let the model take the register values at once.
+  task automatic settle();
+    wait_hclk(2);
+    wait_cfg_idle();
+    wait_clk(4);
+    push_land(clk_cycle, 1);
+  endtask
+
+  task automatic wait_ready();
+    logic [31:0] status;
+    for (int tries = 0; tries < 40; tries++) begin
+      reg_read(12'h008, status);
+      if (status[0] && !status[1]) begin
+        wait_clk(4);
+        bench_ready = 1;
+        ready_cycle = clk_cycle;
+        bench_pairs = 0;
+        observed_count = 0;
+        push_land(clk_cycle, 1);
+        return;
+      end
+    end
+    fail("STATUS.CLK_READY never rose");
+  endtask
+
+  // ---------------------------------------------------------------------
+  // traffic control
+
+  task automatic pause_traffic(int drain = 32);
+    pcs_on = 0;
+    adc_on = 0;
+    wait_clk(drain);
+  endtask
+
+  task automatic run_traffic(int cycles);
+    pcs_on = 1;
+    adc_on = 1;
+    wait_clk(cycles);
+  endtask
+
+  task automatic set_echo(int delays[$], int gains[$]);
+    echo_delay = delays;
+    echo_gain = gains;
+  endtask
+
+  task automatic configure(int thp_tap, int head, int win0, int win1, int win2, int win3,
+                           int err_delay, int tap_step, int bw_step, int ctrl);
+    reg_write(12'h010, 32'(thp_tap));
+    reg_write(12'h014, 32'(head));
+    reg_write(12'h020, 32'(win0));
+    reg_write(12'h024, 32'(win1));
+    reg_write(12'h028, 32'(win2));
+    reg_write(12'h02C, 32'(win3));
+    reg_write(12'h018, 32'(err_delay));
+    reg_write(12'h01C, 32'(tap_step | (bw_step << 8)));
+    reg_write(12'h004, 32'(ctrl));
+    err_delay_used = err_delay > 16 ? 16 : err_delay;
+    settle();
+  endtask
+
+  task automatic power_up();
+    rst_n = 0;
+    hresetn = 0;
+    bench_ready = 0;
+    regs.reset();
+    wait_hclk(6);
+    check_outputs = 1;
+    hresetn = 1;
+    @(posedge clk);
+    #0.1;
+    rst_n = 1;
+    wait_ready();
+  endtask
+
+  // drain and compare everything logged
+  task automatic finish_checks();
+    pcs_on = 0;
+    adc_on = 0;
+    err_on = 0;
+    wait_clk(LAG + HORIZON + 64);
+  endtask
+
+  // taps frozen and errors paused, so every read must be exact
+  task automatic freeze_and_read(output int taps[TAPS + 1]);
+    logic [31:0] value;
+    reg_write(12'h004, 32'd0);
+    settle();
+    for (int k = 0; k <= TAPS; k++) begin
+      reg_read(12'(12'h100 + 4 * k), value);
+      taps[k] = int'($signed(value));
+    end
+  endtask
+
+  function automatic void check_converged(int taps[TAPS + 1], int tolerance, int neighbour);
+    bit echo_tap[TAPS];
+    int gain, k;
+    foreach (echo_tap[t]) echo_tap[t] = 0;
+    foreach (echo_delay[m]) begin
+      for (k = 0; k < TAPS; k++) if (tap_delay(regs.cfg, k) == echo_delay[m]) break;
+      if (k == TAPS) continue;
+      echo_tap[k] = 1;
+      gain = taps[k] >>> 10;
+      if (gain < echo_gain[m] - tolerance || gain > echo_gain[m] + tolerance)
+        fail($sformatf("tap %0d settled at %0d, echo is %0d", k, gain, echo_gain[m]));
+    end
+    for (k = 0; k < TAPS; k++)
+      if (!echo_tap[k] && ((taps[k] >>> 10) > neighbour || (taps[k] >>> 10) < -neighbour))
+        fail($sformatf("tap %0d away from the echo settled at %0d", k, taps[k] >>> 10));
+    if (dc_offset != 0 && ((taps[TAPS] >>> 10) < dc_offset - tolerance || (taps[TAPS] >>> 10) > dc_offset + tolerance))
+      fail($sformatf("bw settled at %0d, offset is %0d", taps[TAPS] >>> 10, dc_offset));
+  endfunction
+
+  // one error pair with everything else quiet, then every accumulator read back
+  task automatic single_error(logic [7:0] e0, logic [7:0] e1, int tap_step, int bw_step);
+    logic [31:0] value;
+    pause_traffic();
+    err_on = 0;
+    reg_write(12'h01C, 32'(tap_step | (bw_step << 8)));
+    reg_write(12'h004, 32'h3);
+    settle();
+    run_traffic(40);
+    @(negedge clk);
+    inject_value = {e1, e0};
+    inject_now = 1;
+    wait_clk(8);
+    pause_traffic(8);
+    for (int k = 0; k <= TAPS; k++) reg_read(12'(12'h100 + 4 * k), value);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // runs
+
+  task automatic run_workload();
+    int taps[TAPS + 1];
+    longint from;
+    power_up();
+    set_echo('{22, 27, 43, 121, 336, 705}, '{90, -60, 45, -30, 25, -20});
+    dc_offset = 12;
+    configure(5, 20, 40, 120, 333, 700, 5, 4, 3, 3);
+    err_on = 1;
+
+    // steady traffic, taps read while they move
+    run_traffic(800);
+    from = clk_cycle + 10;
+    measure_from = from;
+    measure_to = from + 3000;
+    fork
+      wait_clk(3200);
+      begin
+        for (int k = 0; k <= TAPS; k += 3) begin
+          logic [31:0] value;
+          reg_read(12'(12'h100 + 4 * k), value);
+        end
+      end
+    join
+
+    pause_traffic();
+    freeze_and_read(taps);
+    check_converged(taps, 3, 6);
+
+    $display("FIGURE tx_symbols_per_cycle %0.4f", 2.0 * dac_pairs_measured / (measure_to - measure_from));
+    $display("FIGURE rx_samples_per_cycle %0.4f", 2.0 * ffe_pairs_measured / (measure_to - measure_from));
+    $display("FIGURE cycles %0d", measure_to - measure_from);
+  endtask
+
+  task automatic run_gaps();
+    int taps[TAPS + 1];
+    int phases[$];
+    int residues;
+    power_up();
+    set_echo('{16, 66}, '{100, -70});
+    dc_offset = 0;
+    configure(-3, 16, 29, 64, 128, 1000, 3, 3, 0, 1);
+    err_on = 1;
+
+    // adapt with both strobes in step
+    pcs_strobe = 1;
+    adc_strobe = 1;
+    count_gaps = 1;
+    run_traffic(2500);
+    pause_traffic();
+    freeze_and_read(taps);
+    check_converged(taps, 4, 8);
+
+    // frozen taps, strobes at many phases and offsets
+    phases = '{0, 1, 3, 7, 31, 100, 129, 200, 255};
+    foreach (phases[p]) begin
+      pcs_phase = phases[p] * 37;
+      adc_phase = pcs_phase + phases[p];
+      run_traffic(300);
+    end
+    adc_phase = pcs_phase;
+
+    // a gap 0 to 3 cycles after a marked pair, and four gaps in a row so
+    // that an echo is needed 10 cycles after its pair left
+    pcs_strobe = 0;
+    adc_strobe = 0;
+    for (int offset = 0; offset < 4; offset++) begin
+      run_traffic(40);
+      @(negedge clk);
+      pcs_gap_cycles.push_back(clk_cycle + 1 + offset);
+      adc_gap_cycles.push_back(clk_cycle + 1 + offset);
+    end
+    run_traffic(40);
+    @(negedge clk);
+    for (int g = 1; g <= 4; g++) begin
+      pcs_gap_cycles.push_back(clk_cycle + g);
+      adc_gap_cycles.push_back(clk_cycle + g);
+    end
+    run_traffic(60);
+
+    // the ADC alone in gaps, then the PCS alone
+    for (int g = 1; g <= 40; g += 3) adc_gap_cycles.push_back(clk_cycle + 2 + g);
+    run_traffic(60);
+    for (int g = 1; g <= 40; g += 4) pcs_gap_cycles.push_back(clk_cycle + 2 + g);
+    run_traffic(60);
+
+    residues = 0;
+    foreach (gap_residue[r]) residues += gap_residue[r];
+    $display("NOTE gaps after %0d of 64 pair residues", residues);
+    if (residues < 64) fail($sformatf("PCS gaps met only %0d of 64 pair residues", residues));
+  endtask
+
+  task automatic run_adapt(int err_delay);
+    int taps[TAPS + 1];
+    power_up();
+    set_echo('{27, 36, 48 + 3, 200 + 1, 400 + 4}, '{80, -50, 35, -25, 40});
+    dc_offset = 10;
+    configure(2, 24, 48, 100, 200, 400, err_delay, 3, 3, 3);
+    err_on = 1;
+    run_traffic(2500);
+    pause_traffic();
+    freeze_and_read(taps);
+    check_converged(taps, 3, 6);
+
+    // single errors from cleared accumulators
+    reg_write(12'h004, 32'h300);
+    settle();
+    read_all_taps();
+    single_error(8'sd5, -8'sd3, 7, 5);
+    single_error(-8'sd128, 8'sd127, 10, 10);
+    single_error(8'sd1, 8'sd0, 0, 0);
+    single_error(8'sd127, 8'sd127, 10, 10);
+  endtask
+
+  task automatic run_ahb();
+    ahb_xfer_t xs[$];
+    logic [31:0] value;
+    logic [11:0] config_regs[$];
+    int taps[TAPS + 1];
+
+    // first and second hclk cycle after hresetn
+    rst_n = 0;
+    hresetn = 0;
+    regs.reset();
+    wait_hclk(5);
+    check_outputs = 1;
+    @(posedge clk);
+    #0.1;
+    rst_n = 1;
+    hclk_sync();
+    hresetn = 1;
+    xs = '{xfer(0, 12'h014), xfer(1, 12'h018, 32'd9), xfer(0, 12'h018)};
+    ahb_run(xs, 0);
+    foreach (xs[n]) if (!xs[n].write) judge_read(xs[n].addr, bus_rdata[n], bus_expected[n], 0, 0);
+    wait_ready();
+
+    // every register after reset, back to back without a wait state
+    xs.delete();
+    for (int a = 0; a <= 'h2C; a += 4) if (a != 8) xs.push_back(xfer(0, 12'(a)));
+    ahb_run(xs);
+    foreach (xs[n]) judge_read(xs[n].addr, bus_rdata[n], bus_expected[n], 0, 0);
+
+    // a write then a read of the same word with no idle cycle between
+    config_regs = '{12'h004, 12'h010, 12'h014, 12'h018, 12'h01C, 12'h020, 12'h024, 12'h028, 12'h02C};
+    foreach (config_regs[r]) begin
+      xs = '{xfer(1, config_regs[r], $urandom & 32'h0000_0F3F), xfer(0, config_regs[r]),
+             xfer(1, config_regs[r] + 12'd2, $urandom, 1), xfer(0, config_regs[r] + 12'd1, 0, 0)};
+      ahb_run(xs);
+      foreach (xs[n]) if (!xs[n].write) judge_read(xs[n].addr, bus_rdata[n], bus_expected[n], 0, 0);
+    end
+    wait_cfg_idle();
+
+    // IDLE and BUSY with hsel high, between and around reads
+    xs = '{idle_xfer(1, 2'b00), xfer(0, 12'h014), idle_xfer(1, 2'b01), idle_xfer(1, 2'b00), xfer(0, 12'h020),
+           idle_xfer(0, 2'b10), xfer(0, 12'h000)};
+    ahb_run(xs);
+    foreach (xs[n]) if (xs[n].sel && xs[n].trans[1]) judge_read(xs[n].addr, bus_rdata[n], bus_expected[n], 0, 0);
+
+    // a read held by another slave's wait state is taken once hready rises
+    fork
+      begin
+        hready_force_on = 1;
+        hready_forced = 0;
+        wait_hclk(2);
+        hready_force_on = 0;
+      end
+      reg_read(12'h014, value);
+    join
+
+    // clamps at and beyond each limit, and narrow writes
+    begin
+      logic [31:0] values[$];
+      values = '{0, 1, 15, 16, 17, 27, 28, 29, 46, 47, 48, 63, 64, 255, 256, 1028, 1029, 1030, 2047, 2048,
+                 32'h0000_FFFF, 32'h0001_0000, 32'h7FFF_FFFF, 32'h8000_0000, 32'hFFFF_FFFF, 32'h0000_0A0A,
+                 32'h0000_0B0B, 32'h0000_0F0F, 32'h0000_090A, 32'h0000_0A09};
+      foreach (config_regs[r]) begin
+        if (config_regs[r] == 12'h004) continue;
+        foreach (values[v]) begin
+          xs = '{xfer(1, config_regs[r], values[v]), xfer(0, config_regs[r])};
+          ahb_run(xs);
+          judge_read(config_regs[r], bus_rdata[1], bus_expected[1], 0, 0);
+        end
+        for (int b = 0; b < 4; b++) begin
+          xs = '{xfer(1, config_regs[r] + 12'(b), 32'hA5A5_A5A5 ^ (32'h1 << (8 * b)), 0), xfer(0, config_regs[r])};
+          ahb_run(xs);
+          judge_read(config_regs[r], bus_rdata[1], bus_expected[1], 0, 0);
+        end
+        for (int h = 0; h < 4; h += 2) begin
+          xs = '{xfer(1, config_regs[r] + 12'(h), 32'h0403_0201, 1), xfer(0, config_regs[r])};
+          ahb_run(xs);
+          judge_read(config_regs[r], bus_rdata[1], bus_expected[1], 0, 0);
+        end
+      end
+      wait_cfg_idle();
+    end
+
+    // read-only and unmapped addresses
+    begin
+      logic [11:0] addrs[$];
+      addrs = '{12'h000, 12'h008, 12'h00C, 12'h030, 12'h0FC, 12'h100, 12'h19C, 12'h1A0, 12'h1A4, 12'h1FC,
+                12'h200, 12'h800, 12'hFFC, 12'h003, 12'h013};
+      foreach (addrs[a]) begin
+        xs = '{xfer(1, addrs[a], 32'hFFFF_FFFF, addrs[a][1:0] != 0 ? 3'd0 : 3'd2), xfer(0, addrs[a], 0, 0),
+               xfer(0, addrs[a])};
+        ahb_run(xs);
+        judge_read(addrs[a], bus_rdata[1], bus_expected[1], bus_first[1], bus_last[1]);
+        judge_read(addrs[a], bus_rdata[2], bus_expected[2], bus_first[2], bus_last[2]);
+      end
+    end
+    read_all_registers();
+
+    // live reads with traffic, then exact with adaptation frozen
+    set_echo('{18, 40}, '{60, -40});
+    dc_offset = 6;
+    configure(1, 16, 36, 38, 44, 50, 2, 6, 4, 3);
+    err_on = 1;
+    fork
+      run_traffic(1200);
+      begin
+        xs.delete();
+        for (int k = 0; k <= TAPS; k++) xs.push_back(xfer(0, 12'(12'h100 + 4 * k)));
+        ahb_run(xs);
+        foreach (xs[n]) judge_read(xs[n].addr, bus_rdata[n], bus_expected[n], bus_first[n], bus_last[n]);
+        // a live read next to register reads, back to back
+        xs = '{xfer(0, 12'h004), xfer(0, 12'h104), xfer(0, 12'h010), xfer(0, 12'h1A0), xfer(1, 12'h010, 32'h1),
+               xfer(0, 12'h010)};
+        ahb_run(xs);
+        foreach (xs[n]) if (!xs[n].write) judge_read(xs[n].addr, bus_rdata[n], bus_expected[n], bus_first[n], bus_last[n]);
+      end
+    join
+    pause_traffic();
+    settle();
+    freeze_and_read(taps);
+    read_all_registers();
+    $display("NOTE most wait states of a live read: %0d", bus_rules.most_live_waits);
+  endtask
+
+  // rst_n alone for a number of hclk cycles, traffic running
+  task automatic pulse_rst_n(int hclk_cycles);
+    longint fall;
+    @(posedge clk);
+    #0.1;
+    rst_n = 0;
+    fall = clk_cycle;
+    bench_ready = 0;
+    observed_count = 0;
+    bench_pairs = 0;
+    #(hclk_cycles * hclk_period);
+    @(posedge clk);
+    #0.1;
+    rst_n = 1;
+    rst_rise_cycle = clk_cycle;
+    await_first_pair = 1;
+  endtask
+
+  task automatic check_ready_bound();
+    longint limit;
+    limit = rst_rise_cycle + longint'($ceil(8 * hclk_period / clk_period)) + 1;
+    wait_clk(int'(limit - clk_cycle) + 4);
+    if (!bench_ready) fail($sformatf("no DAC pair by cycle %0d after rst_n rose in cycle %0d", clk_cycle, rst_rise_cycle));
+    else if (ready_cycle > limit)
+      fail($sformatf("clk domain ready in cycle %0d, rst_n rose in cycle %0d", ready_cycle, rst_rise_cycle));
+  endtask
+
+  task automatic run_resets();
+    logic [31:0] value;
+    ahb_xfer_t xs[$];
+    checker_event_t ev;
+    model_cfg_t previous_cfg;
+    longint write_cycle, rise;
+
+    // power-up with stale-history bait: long windows, early adaptation
+    power_up();
+    set_echo('{30, 605, 900}, '{70, -40, 30});
+    dc_offset = 8;
+    configure(6, 30, 600, 605, 800, 1029, 2, 10, 6, 3);
+    err_on = 1;
+    run_traffic(1600);
+
+    // rst_n alone at its minimum length in mid-traffic, then the history must read zero
+    fork
+      pulse_rst_n(4);
+      begin
+        // an AHB access in the first hclk cycle after rst_n rises
+        wait (rst_n === 1'b0);
+        wait (rst_n === 1'b1);
+        reg_read(12'h014, value);
+      end
+    join
+    check_ready_bound();
+    wait_clk(1400);
+    pause_traffic();
+    read_all_taps();
+
+    // rst_n swept across a configuration transfer, from the write onward
+    for (int offset = 0; offset < 10; offset++) begin
+      run_traffic(60);
+      reg_write(12'h010, 32'(offset - 5));
+      write_cycle = clk_cycle;
+      wait_hclk(offset);
+      ev = '{default: '0};
+      ev.cycle = write_cycle - 8;
+      ev.search = 1;
+      ev.landings = 1;
+      ev.optional[0] = 1;
+      ev.low[0] = write_cycle - 8;
+      ev.high[0] = clk_cycle + 2;
+      ev.landing_cfg[0] = regs.cfg;
+      events.push_back(ev);
+      pulse_rst_n(4 + offset % 3);
+      check_ready_bound();
+      wait_clk(200);
+    end
+
+    // hresetn alone in mid-traffic, swept across a transfer; errors stop
+    // while the clk copy may change
+    for (int offset = 0; offset < 10; offset++) begin
+      pause_traffic();
+      reg_write(12'h010, 32'(-1 - offset % 7));
+      reg_write(12'h014, 32'(40 - offset));
+      reg_write(12'h020, 32'(100 + offset));
+      reg_write(12'h004, 32'h3);
+      err_delay_used = 2;
+      settle();
+      err_on = 1;
+      run_traffic(100);
+      err_on = 0;
+      wait_clk(30);
+      previous_cfg = regs.cfg;
+      reg_write(12'h010, 32'(offset + 1));
+      write_cycle = clk_cycle;
+      wait_hclk(offset);
+      ev = '{default: '0};
+      ev.cycle = write_cycle - 8;
+      ev.search = 1;
+      ev.landings = 2;
+      ev.optional[0] = 1;
+      ev.low[0] = write_cycle - 8;
+      ev.landing_cfg[0] = regs.cfg;
+      ev.landing_cfg[1] = reset_cfg();
+      hresetn = 0;
+      regs.reset();
+      wait_hclk(4);
+      hresetn = 1;
+      rise = clk_cycle;
+      ev.high[0] = rise + longint'($ceil(12 * hclk_period / clk_period)) + 2;
+      ev.low[1] = rise - 4 * longint'($ceil(hclk_period / clk_period));
+      ev.high[1] = ev.high[0];
+      events.push_back(ev);
+      // the first hclk cycle after hresetn
+      xs = '{xfer(0, 12'h010), xfer(0, 12'h014)};
+      ahb_run(xs, 0);
+      foreach (xs[n]) judge_read(xs[n].addr, bus_rdata[n], bus_expected[n], 0, 0);
+      wait_clk(100);
+      // frozen from now on
+      err_delay_used = 0;
+      err_on = 1;
+      wait_clk(60);
+      err_on = 0;
+      wait_clk(30);
+      read_all_taps();
+      if (previous_cfg.thp_tap == 0) fail("hresetn sweep starts from the reset tap");
+    end
+
+    // both resets together at their minimum length, an access right after
+    pause_traffic();
+    run_traffic(50);
+    @(posedge clk);
+    #0.1;
+    rst_n = 0;
+    bench_ready = 0;
+    observed_count = 0;
+    hclk_sync();
+    hresetn = 0;
+    regs.reset();
+    wait_hclk(4);
+    hresetn = 1;
+    @(posedge clk);
+    #0.1;
+    rst_n = 1;
+    rst_rise_cycle = clk_cycle;
+    await_first_pair = 1;
+    reg_read(12'h014, value);
+    check_ready_bound();
+    err_delay_used = 0;
+    wait_clk(300);
+    pause_traffic();
+    read_all_registers();
+  endtask
+
+  // precoder against its defining sentence, every tap x previous output x symbol
+  bit covered[16][256][4];
+  int steps_to[256];
+  int step_from[256];
+  int step_symbol[256];
+
+  function automatic int next_y(int t, int y, int code);
+    return precode(t, y, 2 * code - 3);
+  endfunction
+
+  // the requirement's sentence, in real arithmetic
+  function automatic int sentence(int t, int y_prev, int x);
+    real value;
+    int rounded;
+    value = (real'(x) - (real'(t) / 4.0) * (real'(y_prev) / 32.0)) * 32.0;
+    rounded = int'($floor(value + 0.5));
+    rounded = ((rounded % 256) + 256) % 256;
+    return rounded >= 128 ? rounded - 256 : rounded;
+  endfunction
+
+  function automatic bit uncovered_at(int t, int y);
+    for (int c = 0; c < 4; c++) if (!covered[t + 8][y + 128][c]) return 1;
+    return 0;
+  endfunction
+
+  // Shortest path from y to a state with a case left under goal_tap, by
+  // single symbols (width 1) or by pairs (width 2) under tap t.
+  function automatic bit plan(int t, int width, int goal_tap, int y, ref int path[$]);
+    int frontier[$];
+    int state, next;
+    foreach (steps_to[s]) steps_to[s] = -1;
+    steps_to[y + 128] = 0;
+    frontier.push_back(y);
+    path.delete();
+    while (frontier.size() > 0) begin
+      state = frontier.pop_front();
+      if (state != y && uncovered_at(goal_tap, state)) begin
+        while (state != y) begin
+          path.push_front(step_symbol[state + 128]);
+          state = step_from[state + 128];
+        end
+        return 1;
+      end
+      for (int c = 0; c < (width == 1 ? 4 : 16); c++) begin
+        next = width == 1 ? next_y(t, state, c) : next_y(t, next_y(t, state, c % 4), c / 4);
+        if (steps_to[next + 128] < 0) begin
+          steps_to[next + 128] = steps_to[state + 128] + 1;
+          step_from[next + 128] = state;
+          step_symbol[next + 128] = c;
+          frontier.push_back(next);
+        end
+      end
+    end
+    return 0;
+  endfunction
+
+  int precoder_y = 0;
+  logic [1:0] precoder_symbols[$];
+
+  function automatic void emit(int t, int code);
+    covered[t + 8][precoder_y + 128][code] = 1;
+    precoder_symbols.push_back(2'(code));
+    precoder_y = next_y(t, precoder_y, code);
+  endfunction
+
+  task automatic send_symbols();
+    for (int s = 0; s + 1 < precoder_symbols.size(); s += 2)
+      symbol_queue.push_back({precoder_symbols[s + 1], precoder_symbols[s]});
+    precoder_symbols.delete();
+    pcs_on = 1;
+    wait (symbol_queue.size() == 0);
+    pcs_on = 0;
+    wait_clk(3);
+  endtask
+
+  task automatic run_precoder();
+    int code, total, left, steers, path[$];
+
+    for (int t = -8; t < 8; t++)
+      for (int y = -128; y < 128; y++)
+        for (int x = -3; x <= 3; x += 2)
+          if (precode(t, y, x) != sentence(t, y, x))
+            fail($sformatf("model precoder t %0d y %0d x %0d: %0d, sentence gives %0d", t, y, x,
+                           precode(t, y, x), sentence(t, y, x)));
+    if (precode(1, 2, 1) != 32) fail("model precoder misses the 0x20 example");
+
+    power_up();
+    adc_on = 0;
+    symbols_queued = 1;
+    foreach (covered[a, b, c]) covered[a][b][c] = 0;
+    steers = 0;
+    for (int tap = -8; tap < 8; tap++) begin
+      reg_write(12'h010, 32'(tap));
+      settle();
+      forever begin
+        // what this tap reaches from here
+        forever begin
+          if (uncovered_at(tap, precoder_y)) begin
+            code = 0;
+            while (covered[tap + 8][precoder_y + 128][code]) code++;
+            emit(tap, code);
+          end else if (plan(tap, 1, tap, precoder_y, path)) begin
+            foreach (path[p]) emit(tap, path[p]);
+          end else begin
+            break;
+          end
+        end
+        if (precoder_symbols.size() % 2 == 1) emit(tap, 0);
+        send_symbols();
+
+        left = 0;
+        for (int v = -128; v < 128; v++) left += uncovered_at(tap, v);
+        if (left == 0) break;
+
+        // steer under tap 1, in whole pairs, to a state left open
+        steers++;
+        reg_write(12'h010, 32'd1);
+        settle();
+        if (!plan(1, 2, tap, precoder_y, path)) begin
+          fail($sformatf("no way to the cases left under tap %0d", tap));
+          break;
+        end
+        foreach (path[p]) begin
+          emit(1, path[p] % 4);
+          emit(1, path[p] / 4);
+        end
+        send_symbols();
+        reg_write(12'h010, 32'(tap));
+        settle();
+      end
+    end
+
+    total = 0;
+    foreach (covered[a, b, c]) total += covered[a][b][c];
+    $display("NOTE precoder cases driven %0d of 16384, %0d steers", total, steers);
+    if (total != 16384) fail($sformatf("only %0d precoder cases driven", total));
+  endtask
+
+  task automatic run_extremes();
+    power_up();
+    set_echo('{47, 1029}, '{200, -200});
+    dc_offset = 0;
+
+    // largest steps, extreme inputs: accumulators and outputs saturate
+    configure(-8, 47, 28, 1029, 29, 1028, 16, 10, 10, 3);
+    adc_mode = 1;
+    err_mode = 1;
+    err_on = 1;
+    run_traffic(1500);
+    pause_traffic();
+    read_all_taps();
+
+    // the other ends of the ranges, step 0
+    configure(7, 16, 1029, 28, 600, 31, 16, 0, 0, 3);
+    run_traffic(600);
+    pause_traffic();
+    read_all_taps();
+
+    // full-range ADC against large taps from the channel
+    configure(-1, 16, 1029, 28, 600, 31, 0, 10, 10, 3);
+    adc_mode = 2;
+    err_mode = 1;
+    run_traffic(800);
+    pause_traffic();
+    read_all_taps();
+    err_mode = 0;
+    adc_mode = 0;
+    far_amplitude = 0;
+    run_traffic(600);
+    pause_traffic();
+    read_all_taps();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // clocks, watchdog, verdict
+
+  int watchdog_us = 400;
+
+  initial begin
+    #0;
+    hclk_offset = real'((seed * 7 + test_name.len() * 13) % 50) / 10.0;
+    fork
+      forever #(clk_period / 2.0) clk = ~clk;
+      begin
+        #(hclk_offset);
+        forever #(hclk_period / 2.0) hclk = ~hclk;
+      end
+    join_none
+  end
+
+  initial begin
+    #1;
+    if (test_name == "precoder") watchdog_us = 2000;
+    #(watchdog_us * 1000.0);
+    $display("BENCH FAIL: watchdog after %0d us in %s", watchdog_us, test_name);
+    $finish;
+  end
+
+  initial begin
+    #0.5;
+    $display("NOTE run %s, seed %0d, clk %0.3f ns, hclk %0.1f ns from %0.1f ns", test_name, seed, clk_period,
+             hclk_period, hclk_offset);
+    case (test_name)
+      "workload": run_workload();
+      "gaps": run_gaps();
+      "adapt0": run_adapt(0);
+      "adapt16": run_adapt(16);
+      "ahb": run_ahb();
+      "resets": run_resets();
+      "precoder": run_precoder();
+      "extremes": run_extremes();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_checks();
+
+    if (cycles_compared == 0) fail("no cycle was compared");
+    if (events.size() > 0) fail($sformatf("%0d checker events left", events.size()));
+    if (live_reads.size() > 0) fail($sformatf("%0d live reads left unchecked", live_reads.size()));
+    errors += bus_rules.errors;
+    $display("NOTE %0d cycles compared, %0d landings found, %0d bus transfers, %0d of %0d FFE pairs told E[j] from its neighbours",
+             cycles_compared, landings_found, bus_rules.transfers, model.ffe_distinct, model.ffe_pairs);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  end
+
+endmodule
