@@ -1,0 +1,58 @@
+# ORFS design configuration of ec_thp
+
+export PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+export FLOW_SCRIPTS := $(PROJECT_ROOT)/flow
+
+# design
+export DESIGN_NAME = ec_thp
+export PLATFORM = asap7
+export SYNTH_HDL_FRONTEND = slang
+export RTL_FILES ?= $(PROJECT_ROOT)/rtl/ec_thp_pkg.sv \
+	$(filter-out %/ec_thp_pkg.sv,$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
+export VERILOG_FILES = $(RTL_FILES)
+export SDC_FILE = $(FLOW_SCRIPTS)/ec_thp.sdc
+export EC_THP_SDC = $(SDC_FILE)
+
+# SRAM macro. Its Liberty exists at the typical corner only, so the same
+# view stands in at both corners and the SDC derates it.
+export SRAM_LEF = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export ADDITIONAL_LEFS = $(SRAM_LEF)
+export ADDITIONAL_LIBS = $(SRAM_LIB)
+export GDS_ALLOW_EMPTY = fakeregfile_64x64
+
+# corners
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB)
+
+# synthesis
+# LVT comes first, so flops, ties and clock buffers are LVT.
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+export SYNTH_CANONICALIZE_TCL = $(FLOW_SCRIPTS)/synth_cells.tcl
+export ABC_CLOCK_PERIOD_IN_PS = 1250
+
+# floorplan
+export CORE_UTILIZATION = 46
+export CORE_ASPECT_RATIO = 0.75
+export CORE_MARGIN = 2
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export SRAM_CHANNEL = 15
+export SRAM_BAND_SHARE = 0.45
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan_checks.tcl
+export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/pdn_checks.tcl
+
+# placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/place_checks.tcl
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

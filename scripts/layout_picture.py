@@ -1,0 +1,79 @@
+# Picture of a placed database: openroad -python -exit scripts/layout_picture.py DB PNG [WIDTH]
+import sys
+
+import klayout.db as kdb
+import klayout.lay as klay
+import odb
+
+source, picture = sys.argv[1], sys.argv[2]
+width = int(sys.argv[3]) if len(sys.argv) > 3 else 900
+
+database = odb.dbDatabase.create()
+odb.read_db(database, source)
+block = database.getChip().getBlock()
+
+layout = kdb.Layout()
+layout.dbu = 1.0 / block.getDbUnitsPerMicron()
+top = layout.create_cell("ec_thp")
+
+# layer, fill colour, frame colour
+styles = {
+    "outline": (1, 0xffffff, 0x808080),
+    "logic": (2, 0x5b8fd9, 0x5b8fd9),
+    "flop": (3, 0xe0a030, 0xe0a030),
+    "buffer": (4, 0x60c060, 0x60c060),
+    "sram": (5, 0x707070, 0x202020),
+    "blockage": (6, 0xd04040, 0xd04040),
+    "pin": (7, 0x202020, 0x202020),
+}
+layers = {name: layout.layer(number, 0) for name, (number, _, _) in styles.items()}
+
+
+def add(kind, box):
+    top.shapes(layers[kind]).insert(kdb.Box(box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+
+
+add("outline", block.getDieArea())
+add("outline", block.getCoreArea())
+for inst in block.getInsts():
+    master = inst.getMaster()
+    if master.isBlock():
+        add("sram", inst.getBBox())
+    elif master.getType() in ("CORE_WELLTAP", "ENDCAP", "CORE_SPACER"):
+        continue
+    elif master.isSequential():
+        add("flop", inst.getBBox())
+    elif master.getName().startswith(("BUF", "INV", "HB")):
+        add("buffer", inst.getBBox())
+    else:
+        add("logic", inst.getBBox())
+for blockage in block.getBlockages():
+    add("blockage", blockage.getBBox())
+for bterm in block.getBTerms():
+    if bterm.getSigType() in ("POWER", "GROUND"):
+        continue
+    for bpin in bterm.getBPins():
+        box = bpin.getBBox()
+        # pins are tiny at this scale, so each is drawn as a 1 um square
+        size = block.getDbUnitsPerMicron() // 2
+        x, y = (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2
+        top.shapes(layers["pin"]).insert(kdb.Box(x - size, y - size, x + size, y + size))
+
+view = klay.LayoutView()
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.show_layout(layout, False)
+view.clear_layers()
+for name, (number, fill, frame) in styles.items():
+    properties = klay.LayerPropertiesNode()
+    properties.source = f"{number}/0"
+    properties.fill_color = fill
+    properties.frame_color = frame
+    properties.dither_pattern = 1 if name == "outline" else (5 if name == "blockage" else 0)
+    properties.transparent = name == "outline"
+    view.insert_layer(view.end_layers(), properties)
+view.max_hier()
+view.zoom_fit()
+die = block.getDieArea()
+height = int(width * die.dy() / die.dx())
+view.save_image(picture, width, height)

@@ -1,0 +1,54 @@
+include = "signoff/ec_thp.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/asap7/ec_thp/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/ec_thp/base/6_final.odb"
+gds = "build/flow/results/asap7/ec_thp/base/6_final.gds"
+
+# one SDC, which branches on the mode
+[[mode]]
+name = "func"
+sdc = ["constraints/ec_thp.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ec_thp.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/fakeregfile_64x64.sv"]
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is asserted asynchronously and released through reset_sync into the clk domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchroniser, and the tester holds rst_n steady while it shifts"
+
+# configuration and readback handshakes
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_cdc.cfg_req", "u_cfg_cdc.rb_req"]
+reason = "configuration and readback requests from hclk, each into a two-flop synchroniser on clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_cdc.cfg_ack", "u_cfg_cdc.rb_ack", "u_cfg_cdc.ready"]
+reason = "acknowledges and the ready flag from clk, each into a two-flop synchroniser on hclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_cdc.hold", "u_cfg_cdc.rb_index_held"]
+reason = "configuration copy and readback index, held on hclk from before the request rises until the acknowledge returns, and taken on clk when the synchronised request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_cdc.rb_hold"]
+reason = "tap readback word, held on clk while the acknowledge is high, and taken on hclk when the synchronised acknowledge rises"
