@@ -210,6 +210,14 @@ package ec_thp_model_pkg;
     logic [15:0] dac_hold;
     logic [21:0] ffe_hold;
 
+    // Pairs in flight when a configuration lands may mix old and new fields.
+    // Their DAC pairs are taken as observed and their FFE pairs go unchecked,
+    // up to the eighth PCS pair after the landing.
+    longint dac_exact_from;
+    longint ffe_exact_from;
+    bit ffe_free[8];
+    bit out_ffe_free;
+
     // how often E[j] differed from E[j-1] and E[j+1] in a cancelled pair
     int ffe_pairs;
     int ffe_distinct;
@@ -241,6 +249,10 @@ package ec_thp_model_pkg;
       foreach (ffe_due[s]) ffe_due[s] = 0;
       dac_hold = '0;
       ffe_hold = '0;
+      dac_exact_from = 0;
+      ffe_exact_from = 0;
+      foreach (ffe_free[s]) ffe_free[s] = 0;
+      out_ffe_free = 0;
     endfunction
 
     function void copy_from(ec_thp_model other);
@@ -268,17 +280,38 @@ package ec_thp_model_pkg;
       ffe_value = other.ffe_value;
       dac_hold = other.dac_hold;
       ffe_hold = other.ffe_hold;
+      dac_exact_from = other.dac_exact_from;
+      ffe_exact_from = other.ffe_exact_from;
+      ffe_free = other.ffe_free;
+      out_ffe_free = other.out_ffe_free;
       ffe_pairs = other.ffe_pairs;
       ffe_distinct = other.ffe_distinct;
     endfunction
 
     // A configuration that lands now is in force from the next cycle stepped.
     // A clear zeroes the accumulators at the end of that cycle and wins over
-    // the update made there.
-    function void land(model_cfg_t new_cfg, bit tap_clear, bit bw_clear);
+    // the update made there. With traffic paused only the estimates already
+    // begun can mix (in_traffic 0); in traffic the pairs in flight can too.
+    function void land(model_cfg_t new_cfg, bit tap_clear, bit bw_clear, bit in_traffic = 0,
+                       bit after_reset = 0);
       cfg = new_cfg;
       if (tap_clear) clear_tap_due = 1;
       if (bw_clear) clear_bw_due = 1;
+      if (after_reset) return;
+      ffe_exact_from = pairs + 7;
+      if (in_traffic) begin
+        dac_exact_from = pairs + 7;
+        foreach (ffe_free[s]) ffe_free[s] = 1;
+      end
+    endfunction
+
+    // a DAC pair already precoded, as it was seen at the port
+    function void adopt_pair(longint q, longint out_cycle, logic [15:0] value);
+      if (q < 0 || q >= pairs) return;
+      history[(2 * q) % HISTORY] = int'($signed(value[7:0]));
+      history[(2 * q + 1) % HISTORY] = int'($signed(value[15:8]));
+      if (q == pairs - 1) y_prev = int'($signed(value[15:8]));
+      if (dac_due[out_cycle % 8]) dac_value[out_cycle % 8] = value;
     endfunction
 
     function int sample(longint n);
@@ -381,7 +414,8 @@ package ec_thp_model_pkg;
     endfunction
 
     // One cycle: the outputs expected in it, then what its inputs cause.
-    function port_out_t step(port_in_t in);
+    // ahead holds the outputs seen two cycles on, for pairs taken as observed
+    function port_out_t step(port_in_t in, port_out_t ahead = '0);
       port_out_t expected;
       int slot, out_slot, x, y0, y1;
       longint j;
@@ -400,6 +434,7 @@ package ec_thp_model_pkg;
 
       // outputs due now
       expected = '0;
+      out_ffe_free = 0;
       if (dac_due[out_slot]) begin
         dac_hold = dac_value[out_slot];
         expected.dac_valid = 1;
@@ -408,7 +443,9 @@ package ec_thp_model_pkg;
       if (ffe_due[out_slot]) begin
         ffe_hold = ffe_value[out_slot];
         expected.ffe_valid = 1;
+        out_ffe_free = ffe_free[out_slot];
         ffe_due[out_slot] = 0;
+        ffe_free[out_slot] = 0;
       end
       expected.dac_sample = dac_hold;
       expected.ffe_sample = ffe_hold;
@@ -427,6 +464,10 @@ package ec_thp_model_pkg;
         y0 = precode(int'(cfg.thp_tap), y_prev, x);
         x = symbol_value(in.pcs_sym[3:2]);
         y1 = precode(int'(cfg.thp_tap), y0, x);
+        if (pairs < dac_exact_from && ahead.dac_valid) begin
+          y0 = int'($signed(ahead.dac_sample[7:0]));
+          y1 = int'($signed(ahead.dac_sample[15:8]));
+        end
         history[(2 * pairs) % HISTORY] = y0;
         history[(2 * pairs + 1) % HISTORY] = y1;
         y_prev = y1;
@@ -449,6 +490,7 @@ package ec_thp_model_pkg;
       // receive, with bw as in force from the next cycle
       if (ready && in.adc_valid) begin
         ffe_due[(cycle + 3) % 8] = 1;
+        ffe_free[(cycle + 3) % 8] = pairs_before[slot] < ffe_exact_from;
         ffe_value[(cycle + 3) % 8] = cancel(in.adc_sample, pairs_before[slot]);
       end
 

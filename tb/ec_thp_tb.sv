@@ -122,6 +122,11 @@ module ec_thp_tb;
   // errors: 0 slicer, 1 extremes, 2 only what is injected
   int err_mode = 0;
   int err_delay_used = 0;
+
+  // After a configuration change the signs of the first seven pairs may mix
+  // old and new delays, so their errors are held back.
+  longint err_quiet_below = 0;
+  longint adc_pair[64];
   bit inject_now = 0;
   logic [15:0] inject_value = '0;
 
@@ -208,6 +213,12 @@ module ec_thp_tb;
     endcase
   endfunction
 
+  initial begin
+    foreach (adc_pair[c]) adc_pair[c] = -1;
+    foreach (ffe_seen[c]) ffe_seen[c] = '0;
+    foreach (far_sent[c, i]) far_sent[c][i] = 0;
+  end
+
   always @(negedge clk) clk_tick();
 
   function automatic void clk_tick();
@@ -233,11 +244,12 @@ module ec_thp_tb;
       bench_ready = 1;
       await_first_pair = 0;
       bench_pairs = 0;
+      err_quiet_below = 0;
       for (longint c = ready_cycle; c < m; c++) begin
         log_in[c % LOG].ready = 1;
         if (log_in[c % LOG].pcs_valid) bench_pairs++;
       end
-      push_land(ready_cycle, 1);
+      push_land(ready_cycle, 1, 1);
     end
 
     if (bench_ready && dac_valid === 1'b1) begin
@@ -276,7 +288,9 @@ module ec_thp_tb;
     applied.adc_sample[19:10] = 10'(adc_value(2 * j + 1));
     far_sent[m % 64][1] = far_level;
 
+    adc_pair[m % 64] = (applied.adc_valid && bench_ready) ? j : -1;
     source = ffe_seen[(m - err_delay_used) % 64];
+    if (adc_pair[(m - err_delay_used - 3) % 64] < err_quiet_below) source[22] = 0;
     if (inject_now) begin
       applied.err_valid = 1;
       applied.err_sample = inject_value;
@@ -315,6 +329,7 @@ module ec_thp_tb;
     model_cfg_t cfg;
     bit tap_clear;
     bit bw_clear;
+    bit after_reset;
     // search: up to two landings, in order; the first may not happen
     int landings;
     longint low[2];
@@ -336,10 +351,11 @@ module ec_thp_tb;
   longint cycles_compared = 0;
   longint landings_found = 0;
 
-  function automatic void push_land(longint cycle, bit from_registers);
+  function automatic void push_land(longint cycle, bit from_registers, bit after_reset = 0);
     checker_event_t ev;
     ev = '{default: '0};
     ev.cycle = cycle;
+    ev.after_reset = after_reset;
     ev.search = 0;
     if (from_registers) regs.take(ev.cfg, ev.tap_clear, ev.bw_clear);
     else ev.cfg = reset_cfg();
@@ -351,9 +367,28 @@ module ec_thp_tb;
                      value.ffe_valid, value.ffe_sample);
   endfunction
 
+  // the model's outputs for cycle c, with an unchecked FFE pair taken as seen
+  function automatic port_out_t predict(ec_thp_model target, longint c);
+    port_out_t expected;
+    expected = target.step(log_in[c % LOG], log_out[(c + 2) % LOG]);
+    if (target.out_ffe_free) begin
+      expected.ffe_sample = log_out[c % LOG].ffe_sample;
+      target.ffe_hold = expected.ffe_sample;
+    end
+    return expected;
+  endfunction
+
+  // a landing in traffic: pairs precoded in the two cycles before it are taken as seen
+  function automatic void land_in_traffic(ec_thp_model target, longint c, model_cfg_t cfg);
+    target.land(cfg, 0, 0, 1);
+    for (longint p = c - 2; p < c; p++)
+      if (log_in[p % LOG].pcs_valid && log_in[p % LOG].ready && !log_in[p % LOG].in_reset)
+        target.adopt_pair(target.pairs_before[p % CYCLE_RING], p + 2, log_out[(p + 2) % LOG].dac_sample);
+  endfunction
+
   function automatic void compare_cycle(ec_thp_model target, longint c);
     port_out_t expected;
-    expected = target.step(log_in[c % LOG]);
+    expected = predict(target, c);
     if (!log_check[c % LOG]) return;
     cycles_compared++;
     if (expected !== log_out[c % LOG])
@@ -369,9 +404,9 @@ module ec_thp_tb;
     bad = 0;
     first_bad = last + 1;
     for (longint c = first; c <= last; c++) begin
-      if (c == land0) trial.land(cfg0, 0, 0);
-      if (c == land1) trial.land(cfg1, 0, 0);
-      expected = trial.step(log_in[c % LOG]);
+      if (c == land0) land_in_traffic(trial, c, cfg0);
+      if (c == land1) land_in_traffic(trial, c, cfg1);
+      expected = predict(trial, c);
       if (log_check[c % LOG] && expected !== log_out[c % LOG]) begin
         if (bad == 0) first_bad = c;
         bad++;
@@ -433,7 +468,7 @@ module ec_thp_tb;
     while (check_next <= m - LAG) begin
       if (events.size() > 0 && events[0].cycle <= check_next) begin
         if (!events[0].search) begin
-          model.land(events[0].cfg, events[0].tap_clear, events[0].bw_clear);
+          model.land(events[0].cfg, events[0].tap_clear, events[0].bw_clear, 0, events[0].after_reset);
           void'(events.pop_front());
           continue;
         end
@@ -622,6 +657,7 @@ module ec_thp_tb;
     wait_hclk(2);
     wait_cfg_idle();
     wait_clk(4);
+    err_quiet_below = bench_pairs + 7;
     push_land(clk_cycle, 1);
   endtask
 
@@ -635,7 +671,8 @@ module ec_thp_tb;
         ready_cycle = clk_cycle;
         bench_pairs = 0;
         observed_count = 0;
-        push_land(clk_cycle, 1);
+        err_quiet_below = 0;
+        push_land(clk_cycle, 1, 1);
         return;
       end
     end
