@@ -124,18 +124,20 @@ set sync_inputs [get_pins {
   u_cfg_cdc.u_rb_ack_sync.meta*/D
   u_cfg_cdc.u_ready_sync.meta*/D
 }]
-set held_words [get_cells {
-  u_cfg_cdc.hold*
-  u_cfg_cdc.rb_index_held*
-  u_cfg_cdc.rb_data_hclk*
-}]
+set hclk_held_words [get_cells {u_cfg_cdc.hold* u_cfg_cdc.rb_index_held*}]
+set clk_held_words [get_cells {u_cfg_cdc.rb_data_hclk*}]
 
 # A synchroniser input only needs its delay bounded, to one clk period.
 set_max_delay 1250 -ignore_clock_latency -to $sync_inputs
 # A synchroniser's first stage takes no hold check.
 set_false_path -hold -to $sync_inputs
 
-# A held word is read only after a synchronised request or acknowledge, so it gets the same bound.
-set_max_delay 1250 -ignore_clock_latency -from $held_words
-# A held word does not change when it is read, so there is no hold check.
-set_false_path -hold -from $held_words
+# The clk side takes the held configuration and index only after the synchronised request, so one clk period bounds them.
+set_max_delay 1250 -ignore_clock_latency -from $hclk_held_words -to [get_clocks clk]
+# The held configuration and index do not change while the clk side takes them, so there is no hold check.
+set_false_path -hold -from $hclk_held_words -to [get_clocks clk]
+
+# The hclk side takes the held readback word only after the synchronised acknowledge, so it gets the same bound.
+set_max_delay 1250 -ignore_clock_latency -from $clk_held_words -to [get_clocks hclk]
+# The held readback word does not change while the hclk side takes it, so there is no hold check.
+set_false_path -hold -from $clk_held_words -to [get_clocks hclk]

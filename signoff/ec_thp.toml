@@ -50,5 +50,5 @@ reason = "configuration copy and readback index, held on hclk from before the re
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_cfg_cdc.rb_hold"]
-reason = "tap readback word, held on clk while the acknowledge is high, and taken on hclk when the synchronised acknowledge rises"
+from = ["u_cfg_cdc.rb_data_hclk"]
+reason = "tap readback word (rb_hold, which synthesis names after its output), held on clk while the acknowledge is high, and taken on hclk when the synchronised acknowledge rises"
