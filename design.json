@@ -5,7 +5,12 @@
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",
     "rtl/clock_gate.sv",
+    "rtl/csa_3to2.sv",
+    "rtl/prefix_adder.sv",
+    "rtl/booth_product.sv",
+    "rtl/csa_tree.sv",
     "rtl/sram_2p_64x64.sv",
+    "rtl/thp_step.sv",
     "rtl/thp_precoder.sv",
     "rtl/head_line.sv",
     "rtl/window_aligner.sv",

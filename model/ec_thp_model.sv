@@ -213,6 +213,7 @@ package ec_thp_model_pkg;
     // Pairs in flight when a configuration lands may mix old and new fields.
     // Their DAC pairs are taken as observed and their FFE pairs go unchecked,
     // up to the eighth PCS pair after the landing.
+    int mix_pairs = 7;
     longint dac_exact_from;
     longint ffe_exact_from;
     bit ffe_free[8];
@@ -284,6 +285,7 @@ package ec_thp_model_pkg;
       ffe_exact_from = other.ffe_exact_from;
       ffe_free = other.ffe_free;
       out_ffe_free = other.out_ffe_free;
+      mix_pairs = other.mix_pairs;
       ffe_pairs = other.ffe_pairs;
       ffe_distinct = other.ffe_distinct;
     endfunction
@@ -298,9 +300,9 @@ package ec_thp_model_pkg;
       if (tap_clear) clear_tap_due = 1;
       if (bw_clear) clear_bw_due = 1;
       if (after_reset) return;
-      ffe_exact_from = pairs + 7;
+      ffe_exact_from = pairs + mix_pairs;
       if (in_traffic) begin
-        dac_exact_from = pairs + 7;
+        dac_exact_from = pairs + mix_pairs;
         foreach (ffe_free[s]) ffe_free[s] = 1;
       end
     endfunction

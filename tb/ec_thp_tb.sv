@@ -68,21 +68,23 @@ module ec_thp_tb;
   string test_name = "workload";
   int seed = 1;
   int errors = 0;
-  int notes_printed = 0;
+  int shown = 30;
   ec_thp_model model;
   ec_thp_regs regs;
 
   function automatic void fail(string what);
     errors++;
-    if (errors <= 30) $display("MISMATCH %t: %s", $time, what);
+    if (errors <= shown) $display("MISMATCH %t: %s", $time, what);
   endfunction
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("show=%d", shown));
     void'($value$plusargs("period_ns=%f", clk_period));
     model = new();
     regs = new();
+    void'($value$plusargs("mix_pairs=%d", model.mix_pairs));
   end
 
   always @(posedge clk) clk_cycle <= clk_cycle + 1;
@@ -419,7 +421,7 @@ module ec_thp_tb;
   // outputs agree. A configuration that lands in parts agrees nowhere.
   function automatic void search_landing(checker_event_t ev, longint last);
     ec_thp_model trial, best;
-    longint first_bad, ignored, start0, stop1;
+    longint first_bad, second_bad, best_bad, start0, stop1;
     int bad, fewest;
     bit found;
 
@@ -436,6 +438,7 @@ module ec_thp_tb;
       if (ev.landings == 1) begin
         if (bad < fewest) begin
           fewest = bad;
+          best_bad = first_bad;
           best.copy_from(trial);
         end
         if (bad == 0) found = 1;
@@ -446,9 +449,10 @@ module ec_thp_tb;
         if (l1 < ev.low[1] || l1 <= l0) continue;
         trial.copy_from(model);
         bad = replay(trial, check_next, last, l0 < ev.low[0] ? -1 : l0, ev.landing_cfg[0], l1,
-                     ev.landing_cfg[1], ignored);
+                     ev.landing_cfg[1], second_bad);
         if (bad < fewest) begin
           fewest = bad;
+          best_bad = second_bad;
           best.copy_from(trial);
         end
         if (bad == 0) found = 1;
@@ -456,8 +460,8 @@ module ec_thp_tb;
     end
 
     if (found) landings_found++;
-    else fail($sformatf("no landing in cycles %0d..%0d explains the outputs up to cycle %0d (best has %0d mismatches)",
-                        ev.low[0], ev.high[ev.landings - 1], last, fewest));
+    else fail($sformatf("no landing in cycles %0d..%0d explains the outputs up to cycle %0d (best has %0d mismatches, first in cycle %0d: %s)",
+                        ev.low[0], ev.high[ev.landings - 1], last, fewest, best_bad, describe(log_out[best_bad % LOG])));
     cycles_compared += last - check_next + 1;
     model.copy_from(best);
     check_next = last + 1;
@@ -486,10 +490,19 @@ module ec_thp_tb;
     while (live_reads.size() > 0 && live_reads[0].last + 2 < check_next) begin
       live_read_t read;
       read = live_reads.pop_front();
-      if (!model.held_between(read.k, read.first - 2, read.last + 1, read.value))
-        fail($sformatf("%s read %0d (%h) during cycles %0d..%0d, model held %0d..%0d",
-                       read.k == TAPS ? "BW" : $sformatf("TAP%0d", read.k), read.value, read.value,
-                       read.first, read.last, model.logged(read.k, read.first), model.logged(read.k, read.last)));
+      if (!model.held_between(read.k, read.first - 2, read.last + 1, read.value)) begin
+        string where;
+        where = "";
+        for (int k = 0; k <= TAPS; k++)
+          for (longint c = model.cycle - CYCLE_RING + 1; c < model.cycle; c++)
+            if (model.logged(k, c) == read.value && read.value != 0) begin
+              where = {where, $sformatf(" %0d@%0d", k, c)};
+              break;
+            end
+        fail($sformatf("%s read %0d during cycles %0d..%0d, model held %0d..%0d; the value was held by%s",
+                       read.k == TAPS ? "BW" : $sformatf("TAP%0d", read.k), read.value, read.first, read.last,
+                       model.logged(read.k, read.first), model.logged(read.k, read.last), where));
+      end
     end
   endfunction
 
@@ -583,6 +596,7 @@ module ec_thp_tb;
           else begin
             bus_rdata[data] = hrdata;
             bus_expected[data] = regs.read(xfers[data].addr);
+            if (regs.is_live(xfers[data].addr)) queue_live_read(xfers[data].addr, hrdata, bus_first[data], clk_cycle);
           end
         end
         data = -1;
@@ -605,21 +619,19 @@ module ec_thp_tb;
     ahb_run(xs);
   endtask
 
-  // expected read data, or a live read handed to the checker
+  // A live read goes to the checker as it completes, while the model still
+  // holds the cycles it spans.
+  function automatic void queue_live_read(logic [11:0] addr, logic [31:0] value, longint first, longint last);
+    if (value[31:20] != {12{value[19]}})
+      fail($sformatf("live read %h: %h is not 20 bits sign-extended", addr, value));
+    if (first - 2 < check_next) fail($sformatf("live read %h from cycle %0d came after the checker", addr, first));
+    live_reads.push_back('{int'(addr[11:2]) - 'h40, first, last, int'(value)});
+  endfunction
+
+  // expected read data; live reads are judged elsewhere
   function automatic void judge_read(logic [11:0] addr, logic [31:0] value, logic [31:0] expected,
-                                     longint first, longint last, bit expect_ready = 1);
-    int k;
-    if (regs.is_live(addr)) begin
-      k = int'(addr[11:2]) - 'h40;
-      if (value[31:20] != {12{value[19]}})
-        fail($sformatf("live read %h: %h is not 20 bits sign-extended", addr, value));
-      if (!expect_ready) begin
-        if (value != 0) fail($sformatf("live read %h while not ready gave %h", addr, value));
-        return;
-      end
-      live_reads.push_back('{k, first, last, int'(value)});
-      return;
-    end
+                                     longint first, longint last);
+    if (regs.is_live(addr)) return;
     if ({addr[11:2], 2'b00} == 12'h008) return;
     if (value !== expected) fail($sformatf("read %h: expected %h, got %h", addr, expected, value));
   endfunction
@@ -657,7 +669,7 @@ module ec_thp_tb;
     wait_hclk(2);
     wait_cfg_idle();
     wait_clk(4);
-    err_quiet_below = bench_pairs + 7;
+    err_quiet_below = bench_pairs + model.mix_pairs;
     push_land(clk_cycle, 1);
   endtask
 
@@ -1320,6 +1332,7 @@ module ec_thp_tb;
 
     // largest steps, extreme inputs: accumulators and outputs saturate
     configure(-8, 47, 28, 1029, 29, 1028, 16, 10, 10, 3);
+    $display("NOTE cycle %0d: extremes at step 10", clk_cycle);
     adc_mode = 1;
     err_mode = 1;
     err_on = 1;
@@ -1329,12 +1342,14 @@ module ec_thp_tb;
 
     // the other ends of the ranges, step 0
     configure(7, 16, 1029, 28, 600, 31, 16, 0, 0, 3);
+    $display("NOTE cycle %0d: extremes at step 0", clk_cycle);
     run_traffic(600);
     pause_traffic();
     read_all_taps();
 
     // full-range ADC against large taps from the channel
     configure(-1, 16, 1029, 28, 600, 31, 0, 10, 10, 3);
+    $display("NOTE cycle %0d: full-range ADC", clk_cycle);
     adc_mode = 2;
     err_mode = 1;
     run_traffic(800);
