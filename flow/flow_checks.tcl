@@ -1,10 +1,30 @@
 # Checks that stop the flow
 
-# Every endpoint is constrained, every register clocked, every port has a
-# delay, and the timing graph has no loop.
+# Every register is clocked, every port has a delay, and the timing graph has
+# no loop. check_setup misses an output without a delay, so each endpoint
+# (output, register or SRAM input) is also asked for its worst path.
 proc check_constraints {} {
   if {![check_setup -verbose]} {
     utl::error FLW 121 "check_setup found unconstrained or unclocked logic"
+  }
+  set endpoints [concat [all_outputs] [all_registers -data_pins]]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend endpoints {*}[get_pins -of_objects [get_cells [$inst getName]] -filter "direction==input && is_clock==0"]
+    }
+  }
+  set unconstrained 0
+  foreach pin $endpoints {
+    foreach path_end [find_timing_paths -unconstrained -to $pin -path_delay max] {
+      if {[$path_end is_unconstrained]} {
+        utl::warn FLW 125 "unconstrained endpoint [get_full_name $pin]"
+        incr unconstrained
+        break
+      }
+    }
+  }
+  if {$unconstrained} {
+    utl::error FLW 126 "$unconstrained unconstrained endpoints"
   }
 }
 
