@@ -39,7 +39,8 @@
     "timescale": "1ns/1ps",
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=gaps", "+test=adapt0", "+test=adapt16", "+test=ahb",
-                 "+test=resets", "+test=precoder", "+test=extremes"]
+                 "+test=resets", "+test=precoder", "+test=extremes", "+test=resets +seed=2",
+                 "+test=ahb +seed=3"]
   },
   "spec": "doc/interface.rst",
   "model": "model/ec_thp_model.sv",

@@ -85,6 +85,7 @@ module ec_thp_tb;
     model = new();
     regs = new();
     void'($value$plusargs("mix_pairs=%d", model.mix_pairs));
+    skip_reset_edge = $test$plusargs("skip_reset_edge");
   end
 
   always @(posedge clk) clk_cycle <= clk_cycle + 1;
@@ -147,6 +148,10 @@ module ec_thp_tb;
   port_out_t log_out[LOG];
   bit log_check[LOG];
   bit check_outputs = 0;
+
+  // diagnosis only: leave out the cycle in which rst_n falls
+  bit skip_reset_edge = 0;
+  logic rst_n_before = 0;
 
   // throughput counts
   longint measure_from = -1;
@@ -317,7 +322,8 @@ module ec_thp_tb;
 
     log_in[slot] = applied;
     log_out[slot] = seen;
-    log_check[slot] = check_outputs;
+    log_check[slot] = check_outputs && !(skip_reset_edge && !rst_n && rst_n_before);
+    rst_n_before = rst_n;
 
     run_checker(m);
   endfunction
@@ -882,6 +888,10 @@ module ec_thp_tb;
     run_traffic(60);
     for (int g = 1; g <= 40; g += 4) pcs_gap_cycles.push_back(clk_cycle + 2 + g);
     run_traffic(60);
+
+    // an off-by-one estimate must show in most cancelled pairs
+    if (model.ffe_distinct * 4 < model.ffe_pairs * 3)
+      fail($sformatf("only %0d of %0d FFE pairs tell E[j] from E[j-1] and E[j+1]", model.ffe_distinct, model.ffe_pairs));
 
     residues = 0;
     foreach (gap_residue[r]) residues += gap_residue[r];
