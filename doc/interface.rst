@@ -231,7 +231,7 @@ next one, so the clk domain always ends with the register file's values.
 A pair already in the pipeline when a transfer lands is finished partly
 with the old and partly with the new fields, because each field is used at
 its own stage. The outputs follow the new configuration exactly from the
-eighth PCS pair accepted after the landing, and errors accepted from the
+ninth PCS pair accepted after the landing, and errors accepted from the
 second cycle after it use the new step sizes and adapt bits.
 
 TAP_CLEAR and BW_CLEAR are carried by the next transfer that starts after
@@ -253,8 +253,11 @@ baseline-wander accumulators, and the clk copy of the configuration. Its
 minimum length is 4 hclk cycles (20 ns). While it is low, and after it ends
 until the first configuration transfer after it has landed, the clk domain
 is not ready: ``pcs_valid``, ``adc_valid`` and ``err_valid`` are ignored,
-``dac_valid`` and ``ffe_valid`` are low, and ``dac_sample`` and
-``ffe_sample`` are 0. The hclk domain starts that transfer by itself, and
+and from the first clk edge after ``rst_n`` falls ``dac_valid`` and
+``ffe_valid`` are low and ``dac_sample`` and ``ffe_sample`` are 0. The
+output registers take the reset synchronously, because the ASAP7 scan flop
+has no asynchronous reset, so a valid that is high when ``rst_n`` falls
+stays high until that edge. The hclk domain starts that transfer by itself, and
 the clk domain is ready no later than 8 hclk cycles (40 ns) after ``rst_n``
 rises, provided ``hresetn`` is high. The first pair accepted after that is
 pair 0, with y[-1] = 0 and every older sample at 0. The register file keeps
