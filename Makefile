@@ -18,7 +18,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) \
 	NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(DONT_USE)'
 
-NETLIST_INPUTS = $(RTL_SOURCES) $(FLOW_CONFIG) flow/synth_cells.tcl flow/clock_gate.v flow/ec_thp.sdc
+NETLIST_INPUTS = $(RTL_SOURCES) design.json $(FLOW_CONFIG) flow/synth_cells.tcl flow/clock_gate.v flow/ec_thp.sdc
 SYNTH_INPUTS = $(STAMPS)/netlist constraints/ec_thp.sdc
 FLOORPLAN_INPUTS = $(STAMPS)/synth $(FLOW_CONFIG) flow/floorplan.tcl flow/pins.tcl \
 	flow/pdn.tcl flow/flow_checks.tcl flow/floorplan_checks.tcl flow/pdn_checks.tcl

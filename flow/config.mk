@@ -7,8 +7,9 @@ export FLOW_SCRIPTS := $(PROJECT_ROOT)/flow
 export DESIGN_NAME = ec_thp
 export PLATFORM = asap7
 export SYNTH_HDL_FRONTEND = slang
-export RTL_FILES ?= $(PROJECT_ROOT)/rtl/ec_thp_pkg.sv \
-	$(filter-out %/ec_thp_pkg.sv,$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
+# the RTL files as design.json lists them, so the flow builds what sign-off reads
+export RTL_FILES ?= $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c \
+	'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_ROOT)/design.json))
 export VERILOG_FILES = $(RTL_FILES)
 export SDC_FILE = $(FLOW_SCRIPTS)/ec_thp.sdc
 export EC_THP_SDC = $(SDC_FILE)
