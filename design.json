@@ -46,7 +46,7 @@
   "model": "model/ec_thp_model.sv",
   "macros": ["fakeregfile_64x64"],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["flow/ec_thp.sdc"]},
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/ec_thp.sdc"]},
   "goal": {"figure": null, "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

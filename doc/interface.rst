@@ -87,16 +87,17 @@ without ``dac_valid``.
 Echo estimate
 ~~~~~~~~~~~~~
 
-The canceller has 40 taps. Tap k has a delay d(k) in symbols:
+The canceller has 36 taps, 12 in the dense head and 6 in each of four
+windows. Tap k has a delay d(k) in symbols:
 
 ========= =========================================
 taps      delay d(k)
 ========= =========================================
-0 to 15   ``HEAD_DELAY`` + k
-16 to 21  ``WIN_DELAY0`` + (k - 16)
-22 to 27  ``WIN_DELAY1`` + (k - 22)
-28 to 33  ``WIN_DELAY2`` + (k - 28)
-34 to 39  ``WIN_DELAY3`` + (k - 34)
+0 to 11   ``HEAD_DELAY`` + k
+12 to 17  ``WIN_DELAY0`` + (k - 12)
+18 to 23  ``WIN_DELAY1`` + (k - 18)
+24 to 29  ``WIN_DELAY2`` + (k - 24)
+30 to 35  ``WIN_DELAY3`` + (k - 30)
 ========= =========================================
 
 The estimate E[j] of pair j holds two values, i = 0, 1:
@@ -184,8 +185,8 @@ address    name       type reset        fields
 0x028      WIN_DELAY2 RW   44           [10:0] window delay, 28 to 1029
 0x02C      WIN_DELAY3 RW   50           [10:0] window delay, 28 to 1029
 0x100+4k   TAPk       RO   (live)       acc(k), 20 bits sign-extended,
-                                        k = 0 to 39 (0x100 to 0x19C)
-0x1A0      BW         RO   (live)       bw_acc, 20 bits sign-extended
+                                        k = 0 to 35 (0x100 to 0x18C)
+0x190      BW         RO   (live)       bw_acc, 20 bits sign-extended
 ========== ========== ==== ============ =====================================
 
 A write to HEAD_DELAY, ERR_DELAY or WIN_DELAYk stores the written word,

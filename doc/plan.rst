@@ -4,7 +4,7 @@ ec_thp plan
 ``ec_thp`` is the echo canceller and Tomlinson-Harashima precoder of one
 2.5GBASE-T1 PHY port. It precodes two PAM4 symbols a cycle on their way to
 the transmit DAC, keeps the last 1,024 precoded symbols, and subtracts an
-adaptive 40-tap echo estimate and a baseline-wander estimate from two ADC
+adaptive 36-tap echo estimate and a baseline-wander estimate from two ADC
 samples a cycle before they go to the FFE. It is hardened as one flat ASAP7
 macro at 800 MHz, and the PHY places four of them, one per port.
 
@@ -32,7 +32,7 @@ history          echo_history     four copies of the precoded stream, each in
 window aligners  window_aligner   one per copy, reads one even and one odd row
                                   and rotates out the seven samples of one
                                   six-tap window
-dense head       head_line        flop delay line, 16 taps at ``HEAD_DELAY``
+dense head       head_line        flop delay line, 12 taps at ``HEAD_DELAY``
 canceller        echo_mac         80 products of 10 x 8 bits, carry-save
                                   reduction, one rounding
 adaptation       tap_lms          a 20-bit accumulator a tap, sign-data LMS
@@ -51,7 +51,12 @@ wrappers         sram_2p_64x64,   the SRAM macro, the clock gate, the
 
 The number of head taps is the sizing parameter ``HEAD_TAPS`` (12 to 24 is
 accepted). The window taps follow the head taps, so the taps number
-``HEAD_TAPS`` + 24 in all.
+``HEAD_TAPS`` + 24 in all. The first synthesis at the planned 16 head taps
+gave 62,713 cells (57,500 without buffers), 4,477 flops and 9,392 um2 of
+cells, against the planned 50,000 cells. Each head tap costs about 1,000
+cells (two products, their share of the reduction, an accumulator and its
+select), so ``HEAD_TAPS`` is set to 12, the value nearest 50,000, and the
+canceller has 36 taps. The run record is runs/synth_head_taps.rst.
 
 Estimate pipeline
 ~~~~~~~~~~~~~~~~~
@@ -64,7 +69,7 @@ stage work
 1     head tap select from the head line, window rotation from the SRAM
       read data, zero for samples from before the reset
 2     partial products with the taps as they stand
-3-5   carry-save reduction of each output's 40 products
+3-5   carry-save reduction of each output's 36 products
 6     final carry-propagate add and rounding
 7     estimate register, two 17-bit values
 ===== ===================================================================
@@ -94,7 +99,7 @@ quantity                         bits     reason
 ================================ ======== ====================================
 product c y                      17       10-bit tap, 8-bit sample, |c y| at
                                           most 2^16
-sum S of 40 products             23       40 x 2^16 < 2^22
+sum S of 36 products             23       36 x 2^16 < 2^22
 estimate E = (S + 32) >>> 6      17
 a - E - bw                       19       before saturation to 11 bits
 tap update                       19       |e_0 s_0 + e_1 s_1| <= 256, shifted
@@ -119,7 +124,7 @@ The estimate register holds E[j] when ADC pair j meets it, and with seven
 advance stages after the DAC register the newest pair that E[j] can contain
 is pair j - 8, 16 symbols old. ``HEAD_DELAY`` therefore starts at 16, which
 leaves one pair of margin below the shortest echo. A head at 16 to 47 with
-16 taps covers echo delays of 16 to 62 symbols.
+12 taps covers echo delays of 16 to 58 symbols.
 
 Window range
 ~~~~~~~~~~~~

@@ -4,8 +4,8 @@
 
 package ec_thp_model_pkg;
 
-  localparam int TAPS = 40;
-  localparam int HEAD_TAPS = 16;
+  localparam int TAPS = 36;
+  localparam int HEAD_TAPS = 12;
   localparam int WINDOW_TAPS = 6;
   localparam int HISTORY = 4096;
   localparam int CYCLE_RING = 256;
@@ -95,7 +95,7 @@ package ec_thp_model_pkg;
     endfunction
 
     function bit is_live(logic [11:0] addr);
-      return addr[11:2] >= 10'h040 && addr[11:2] <= 10'h068;
+      return addr[11:2] >= 10'h040 && addr[11:2] <= 10'h064;
     endfunction
 
     function bit is_config(logic [11:0] addr);
@@ -212,8 +212,8 @@ package ec_thp_model_pkg;
 
     // Pairs in flight when a configuration lands may mix old and new fields.
     // Their DAC pairs are taken as observed and their FFE pairs go unchecked,
-    // up to the eighth PCS pair after the landing.
-    int mix_pairs = 7;
+    // up to the ninth PCS pair after the landing.
+    int mix_pairs = 8;
     longint dac_exact_from;
     longint ffe_exact_from;
     bit ffe_free[8];

@@ -1,7 +1,7 @@
 package ec_thp_pkg;
 
   // sizes
-  localparam int HEAD_TAPS = 16;
+  localparam int HEAD_TAPS = 12;
   localparam int WINDOWS = 4;
   localparam int WINDOW_TAPS = 6;
   localparam int TAPS = HEAD_TAPS + WINDOWS * WINDOW_TAPS;
