@@ -68,11 +68,17 @@ stage work
 ===== ===================================================================
 1     head tap select from the head line, window rotation from the SRAM
       read data, zero for samples from before the reset
-2     partial products with the taps as they stand
-3-5   carry-save reduction of each output's 36 products
-6     final carry-propagate add and rounding
+2     Booth partial products with the taps as they stand, one carry-save
+      tree for each tap group, registered in carry-save form
+3     central carry-save tree over the group sums
+4     final Kogge-Stone add and rounding
+5-6   the rounded estimate carried forward
 7     estimate register, two 17-bit values
 ===== ===================================================================
+
+Stages 5 and 6 hold no logic. They keep the estimate register seven
+advances from the DAC register, which the interface's timing rests on, and
+they give the reduction room to spread out if a later change needs it.
 
 At the advance edge that ends cycle T(q) + 1, stage s loads the data of
 estimate E[q + 8 - s]. The estimate register therefore holds E[j] in every
@@ -101,7 +107,7 @@ product c y                      17       10-bit tap, 8-bit sample, |c y| at
                                           most 2^16
 sum S of 36 products             23       36 x 2^16 < 2^22
 estimate E = (S + 32) >>> 6      17
-a - E - bw                       19       before saturation to 11 bits
+a - E - bw                       18       before saturation to 11 bits
 tap update                       19       |e_0 s_0 + e_1 s_1| <= 256, shifted
                                           by at most 10
 accumulator                      20       saturating, tap = bits [19:10]
