@@ -4,28 +4,40 @@
 2.5GBASE-T1 automotive PHY port, hardened as one flat ASAP7 macro at
 800 MHz. It precodes two PAM4 symbols a cycle for the transmit DAC, keeps
 1,024 precoded symbols in eight 64x64 two-port SRAMs, and subtracts an
-adaptive 40-tap echo estimate and a baseline-wander estimate from two ADC
+adaptive 36-tap echo estimate and a baseline-wander estimate from two ADC
 samples a cycle before they go to the FFE. An AHB-Lite register file on a
 200 MHz clock sets the precoder tap, the delays and the step sizes, and
 reads the taps back.
 
-The design is not signed off. See the targets table and `signoff/pending`.
+![Placed design](runs/place_global.png)
+
+The picture shows the placed design: the SRAM copies (grey) stand against
+the north and south edges of a central band, flops are orange, logic blue
+and buffers green.
+
+The design is not signed off. It is placed at 800 MHz on its designed
+floorplan; the scan chains, clock tree, routing and the sign-off run are
+still open, and the table says which targets have a figure yet.
 
 ## Targets
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clk period, setup at SS 0.63 V 100 C, 5% OCV | 1.25 ns | not yet measured | |
-| hold at SS and FF | 0 ps | not yet measured | |
-| throughput, transmit and receive | 2.0 a cycle each | not yet measured | |
+| clk setup at SS 0.63 V 100 C, 5% OCV, after placement | 1.25 ns period | +131 ps slack (func) | runs/place_first.rst |
+| clk setup and hold after routing, SS and FF | 0 ps | not yet measured | |
+| throughput, transmit and receive | 2.0 a cycle each | 2.0 and 2.0 (bench workload) | bench, `+test=workload` |
+| cells | about 50,000 (ceiling 100,000) | 54,542 after placement | runs/place_first.rst |
 | clk insertion delay | at most 350 ps | not yet measured | |
 | clk skew | at most 80 ps | not yet measured | |
-| SLVT share of cells | at most 28% | not yet measured | |
+| SLVT share of cells | at most 28% | 18.9% after placement | runs/place_first.rst |
 | static IR drop per rail | at most 3% | not yet measured | |
-| utilization at the floorplan | 46% | not yet measured | |
-| signal layers | M1 to M7 | not yet measured | |
+| utilization at the floorplan | 46% | 46% (159.6 x 119.3 um core) | runs/place_first.rst |
+| signal layers | M1 to M7 | M2 to M7 set in the flow, not yet routed | |
 
-## Layout
+The figures come from the placement of commit 826abfd and later commits that
+changed no RTL or flow setting.
+
+## Repository
 
 Repository layout: `rtl/` (the design, one module per file), `model/` (the
 reference model), `tb/` (the testbench and the SRAM model), `constraints/`
