@@ -659,11 +659,23 @@ module ec_thp_tb;
     for (int k = 0; k <= TAPS; k++) reg_read(12'('h100 + 4 * k), value);
   endtask
 
+  // Only a write or a reset starts a transfer. Once CFG_BUSY has cleared
+  // with the clk domain ready, it must stay clear while the bus is quiet.
   task automatic wait_cfg_idle();
     logic [31:0] status;
+    ahb_xfer_t xs[$];
     for (int tries = 0; tries < 40; tries++) begin
       reg_read(12'h008, status);
-      if (!status[1]) return;
+      if (!status[1]) begin
+        if (!status[0] || rst_n !== 1'b1 || hresetn !== 1'b1) return;
+        xs.delete();
+        repeat (10) xs.push_back(xfer(0, 12'h008));
+        ahb_run(xs);
+        foreach (bus_rdata[n])
+          if (bus_rdata[n] !== 32'h1 && rst_n === 1'b1)
+            fail($sformatf("STATUS %h in hclk cycle %0d after CFG_BUSY cleared, with no write between", bus_rdata[n], n + 1));
+        return;
+      end
     end
     fail("STATUS.CFG_BUSY stayed set");
   endtask
