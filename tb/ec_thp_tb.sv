@@ -82,6 +82,7 @@ module ec_thp_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("show=%d", shown));
     void'($value$plusargs("period_ns=%f", clk_period));
+    void'($value$plusargs("hclk_ns=%f", hclk_period));
     model = new();
     regs = new();
     void'($value$plusargs("mix_pairs=%d", model.mix_pairs));
