@@ -58,6 +58,6 @@ The test command, which CI runs after copying in the locked limits, is
 
     make ci
 
-It runs `signoff run signoff/ec_thp.toml --only lock,design,bench,mutants`,
+It runs `signoff run signoff/ec_thp.toml --only lock,design,bench,coverage,mutants`,
 the flow through global placement with its checks, `signoff run --early`
 on the placed database, and the floorplan check.
