@@ -15,7 +15,7 @@ fail() {
 
 [ $# -ge 1 ] || fail "no netlist given"
 [ -f "$1" ] || fail "no netlist $1"
-for tool in yosys iverilog vvp; do
+for tool in yosys verilator; do
   command -v $tool >/dev/null || fail "no $tool"
 done
 rm -rf "$work"
@@ -63,18 +63,21 @@ for name in $(grep -oE '^\s*(TAPCELL|FILLER|DECAP)\w*' "$netlist" | sort -u); do
 done > "$work/physical.v"
 
 # build
-# The bench runs one cycle for each scan flop and a margin, enough for the
-# longest chain that the netlist could hold.
-cycles=$((scan_flops + 100))
-iverilog -g2012 -o "$work/sim.vvp" -s ec_thp_scan_tb "$netlist" "$work/cells.v" "$work/icg.v" \
+# Verilator, because Icarus took 9 minutes for one pass of the whole design.
+# It has no X, so a chain counts only where the pattern itself comes out.
+verilator --binary --timing -j 4 -O1 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  --Mdir "$work/obj_dir" --top-module ec_thp_scan_tb -o scan_sim "$netlist" "$work/cells.v" "$work/icg.v" \
   "$work/physical.v" "$root/tb/fakeregfile_64x64.sv" "$root/tests/ec_thp_scan_tb.sv" > "$work/build.log" 2>&1 \
-  || { tail -20 "$work/build.log"; fail "iverilog failed, see $work/build.log"; }
+  || { tail -20 "$work/build.log"; fail "verilator failed, see $work/build.log"; }
 
 # shift
-timeout 3600 vvp -n "$work/sim.vvp" +cycles=$cycles > "$work/sim.log" 2>&1
+# One cycle for each scan flop and a margin covers the longest chain that the
+# netlist could hold.
+cycles=$((scan_flops + 100))
+timeout 1800 "$work/obj_dir/scan_sim" +cycles=$cycles > "$work/sim.log" 2>&1
 status=$?
-grep -v '\$finish' "$work/sim.log"
-[ $status -eq 0 ] || fail "vvp ended with status $status"
+grep '^scan:' "$work/sim.log"
+[ $status -eq 0 ] || fail "the simulation ended with status $status"
 broken=$(sed -nE 's/^scan: ([0-9]+) of 8 chains broken/\1/p' "$work/sim.log")
 [ -n "$broken" ] || fail "no result in the log"
 [ "$broken" -eq 0 ] || fail "$broken of 8 chains broken"
