@@ -66,20 +66,24 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
 }
 
 # sinks: register clock pins and SRAM clock pins on clk
+# all_registers takes one clock pin of each SRAM, so the SRAMs' pins are
+# added by name, both wclk and rclk.
 set sinks [dict create]
 foreach pin [all_registers -clock clk -clock_pins] {
   dict set sinks [get_full_name $pin] $pin
 }
-set registers [dict size $sinks]
 set sram_pins 0
+set sram_names {}
 foreach inst [get_cells -hierarchical -filter "ref_name == fakeregfile_64x64"] {
   foreach pin [get_pins -of_objects $inst -filter "is_clock == 1"] {
     dict set sinks [get_full_name $pin] $pin
+    lappend sram_names [get_full_name $pin]
     incr sram_pins
   }
 }
+set registers [expr {[dict size $sinks] - $sram_pins}]
 puts "clock: $registers register clock pins and $sram_pins SRAM clock pins on clk"
-if {$registers == 0} {
+if {$registers <= 0} {
   fail "no register is clocked by clk"
 }
 if {$sram_pins != 16} {
@@ -91,6 +95,7 @@ sta::find_timing
 set latest ""
 set earliest ""
 set unclocked {}
+set sram_latencies {}
 foreach name [dict keys $sinks] {
   set pin [dict get $sinks $name]
   set vertex [lindex [$pin vertices] 0]
@@ -99,7 +104,10 @@ foreach name [dict keys $sinks] {
     lappend unclocked $name
     continue
   }
-  set latency [expr {[sta::time_sta_ui [$path arrival]]}]
+  set latency [sta::time_sta_ui [$path arrival]]
+  if {$name in $sram_names} {
+    lappend sram_latencies $latency
+  }
   if {$latest eq "" || $latency > [lindex $latest 0]} {
     set latest [list $latency $name]
   }
@@ -116,6 +124,8 @@ lassign $earliest shortest earliest_pin
 set skew [expr {$insertion - $shortest}]
 puts [format "clock: latest %.1f ps at %s" $insertion $latest_pin]
 puts [format "clock: earliest %.1f ps at %s" $shortest $earliest_pin]
+set sram_latencies [lsort -real $sram_latencies]
+puts [format "clock: SRAM clock pins from %.1f to %.1f ps" [lindex $sram_latencies 0] [lindex $sram_latencies end]]
 
 set misses 0
 if {$insertion > $max_insertion} {
