@@ -21,8 +21,14 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 NETLIST_INPUTS = $(RTL_SOURCES) design.json $(FLOW_CONFIG) flow/synth_cells.tcl flow/clock_gate.v flow/ec_thp.sdc
 SYNTH_INPUTS = $(STAMPS)/netlist constraints/ec_thp.sdc
 FLOORPLAN_INPUTS = $(STAMPS)/synth $(FLOW_CONFIG) flow/floorplan.tcl flow/pins.tcl \
-	flow/pdn.tcl flow/flow_checks.tcl flow/floorplan_checks.tcl flow/pdn_checks.tcl
+	flow/pdn.tcl flow/flow_checks.tcl flow/floorplan_checks.tcl flow/pdn_checks.tcl \
+	flow/scan_swap.tcl
 PLACE_INPUTS = $(STAMPS)/floorplan $(FLOW_CONFIG) flow/flow_checks.tcl flow/place_checks.tcl
+CTS_INPUTS = $(STAMPS)/place $(FLOW_CONFIG) flow/scan_stitch.tcl flow/cts_prepare.tcl \
+	flow/cts_finish.tcl constraints/ec_thp.sdc
+GRT_INPUTS = $(STAMPS)/cts $(FLOW_CONFIG) flow/route_antennas.tcl
+ROUTE_INPUTS = $(STAMPS)/grt $(FLOW_CONFIG)
+FINAL_INPUTS = $(STAMPS)/route $(FLOW_CONFIG) flow/final_layers.tcl
 
 # A stage runs again only when the content of its inputs, the settings or the
 # tools change. The stamp holds the hash and is written after a clean run.
@@ -46,6 +52,34 @@ $(eval $(call stage,floorplan,synth,$(FLOORPLAN_INPUTS),\
 	do-floorplan,$(RESULTS)/2_floorplan.odb))
 $(eval $(call stage,place,floorplan,$(PLACE_INPUTS),\
 	do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,$(RESULTS)/3_3_place_gp.odb))
+$(eval $(call stage,cts,place,$(CTS_INPUTS),\
+	do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-cts,$(RESULTS)/4_cts.odb))
+$(eval $(call stage,grt,cts,$(GRT_INPUTS),do-5_1_grt,$(RESULTS)/5_1_grt.odb))
+$(eval $(call stage,route,grt,$(ROUTE_INPUTS),\
+	do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(RESULTS)/5_route.odb))
+$(eval $(call stage,final,route,$(FINAL_INPUTS),do-finish do-gds,$(RESULTS)/6_final.gds))
+
+# everything, from the RTL to the GDS
+.PHONY: flow
+flow: final check-floorplan
+
+# the project's checks on the final layout
+.PHONY: check-final
+check-final: final
+	$(ORFS) vars >/dev/null
+	. $(OBJECTS)/vars.sh && for corner in slow fast; do \
+		ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef CORNER=$$corner \
+		openroad -exit -no_init -no_splash -threads $(FLOW_THREADS) scripts/check_clock.tcl || exit 1; \
+	done
+	ODB=$(RESULTS)/6_final.odb openroad -exit -no_init -no_splash scripts/check_layers.tcl
+	ODB=$(RESULTS)/6_final.odb openroad -exit -no_init -no_splash scripts/check_slvt.tcl
+	scripts/scan_shift.sh $(RESULTS)/6_final.v
+	scripts/sim_4state.sh
+
+# the whole flow and its checks, then sign-off into its own folder
+.PHONY: signoff
+signoff: flow check-final
+	signoff run signoff/ec_thp.toml -j $(FLOW_THREADS) --out $(FLOW_WORK)/signoff
 
 # floorplan and pin targets on the placed design
 .PHONY: check-floorplan
@@ -72,5 +106,5 @@ clean-flow:
 # CI: the sign-off checks that need no layout, then the flow and its checks
 .PHONY: ci
 ci:
-	signoff run signoff/ec_thp.toml -j $(FLOW_THREADS) --only lock,design,bench,mutants
+	signoff run signoff/ec_thp.toml -j $(FLOW_THREADS) --only lock,design,bench,coverage,mutants
 	$(MAKE) ci-flow early

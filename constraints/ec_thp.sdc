@@ -111,6 +111,14 @@ if {$mode eq "shift"} {
   set_false_path -hold -from [get_ports rst_n]
 }
 
+# scan enable in the flow
+# The flow times scan_en against clk only. In use it is held low (func) or
+# shifts both clocks at 100 MHz (shift), so its paths into the hclk registers
+# exist in neither mode and are left untimed here.
+if {$mode eq "flow"} {
+  set_false_path -from [get_ports scan_en] -to [get_clocks hclk]
+}
+
 # configuration and readback crossings
 # Both handshakes are four-phase with held data. Requests, acknowledges and
 # the ready flag each enter a two-flop synchroniser. The configuration copy

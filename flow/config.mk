@@ -57,3 +57,24 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/place_checks.tcl
 # routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# scan
+# Flops become scan flops before the core is sized, and the chains are
+# stitched once global placement has placed them.
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+
+# clock tree
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_prepare.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_finish.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 15
+
+# routing
+# Antennas are repaired in our own hook, with a ratio margin.
+export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_antennas.tcl
+
+# final
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_layers.tcl

@@ -52,3 +52,10 @@ reason = "configuration copy and readback index, held on hclk from before the re
 scheme = "qualified"
 from = ["u_cfg_cdc.rb_data_hclk"]
 reason = "tap readback word (rb_hold, which synthesis names after its output), held on clk while the acknowledge is high, and taken on hclk when the synchronised acknowledge rises"
+
+# scan chains, stitched in the layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every functional flop for a scan flop and stitches the eight chains after global placement, where the RTL leaves scan_in unread and ties scan_out low"
