@@ -42,3 +42,31 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 222 "[llength $::sram_clock_pins] SRAM clock pins taken off the tree"
+
+# clock gates
+# Each gate drives the root of its own subtree, so it is sized up and moved
+# to the middle of its registers, and its output carries no long wire. The
+# size is set here because ICG* is barred from use and the resizer never
+# changes a gate.
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set sinks [[[$inst findITerm GCLK] getNet] getITerms]
+  set x 0
+  set y 0
+  set count 0
+  foreach sink $sinks {
+    if {[$sink isOutputSignal]} {
+      continue
+    }
+    lassign [$sink getAvgXY] found sink_x sink_y
+    incr x $sink_x
+    incr y $sink_y
+    incr count
+  }
+  $inst swapMaster [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr {$x / $count}] [expr {$y / $count}]
+  utl::info FLW 224 "[$inst getName] moved to the middle of its $count registers"
+}
