@@ -1053,6 +1053,44 @@ module ec_thp_tb;
     settle();
     freeze_and_read(taps);
     read_all_registers();
+
+    // THP_TAP, then HEAD_DELAY in every hclk cycle while the transfer it
+    // started is in flight. The clk copy may take the snapshot after the
+    // first write, then the last, but never a mixture of fields.
+    begin
+      int thp_values[$];
+      int head_values[$];
+      checker_event_t ev;
+      model_cfg_t first;
+      longint write_cycle;
+      thp_values = '{-5, 3, -8, 6};
+      head_values = '{20, 30, 17, 47};
+      foreach (thp_values[r]) begin
+        run_traffic(100);
+        first = regs.cfg;
+        first.thp_tap = 4'(thp_values[r]);
+        xs = '{xfer(1, 12'h010, 32'(thp_values[r]))};
+        repeat (10) xs.push_back(xfer(1, 12'h014, 32'(head_values[r])));
+        hclk_sync();
+        write_cycle = clk_cycle;
+        ahb_run(xs, 0);
+        ev = '{default: '0};
+        ev.cycle = write_cycle - 8;
+        ev.search = 1;
+        ev.landings = 2;
+        ev.optional[0] = 1;
+        ev.low[0] = write_cycle;
+        ev.high[0] = write_cycle + longint'($ceil(12 * hclk_period / clk_period));
+        ev.landing_cfg[0] = first;
+        ev.low[1] = write_cycle;
+        ev.high[1] = clk_cycle + longint'($ceil(18 * hclk_period / clk_period));
+        ev.landing_cfg[1] = regs.cfg;
+        events.push_back(ev);
+        run_traffic(200);
+      end
+      pause_traffic();
+      settle();
+    end
     $display("NOTE most wait states of a live read: %0d", bus_rules.most_live_waits);
   endtask
 
@@ -1380,6 +1418,17 @@ module ec_thp_tb;
     err_mode = 0;
     adc_mode = 0;
     far_amplitude = 0;
+    run_traffic(600);
+    pause_traffic();
+    read_all_taps();
+
+    // windows 2 and 3 at both ends of their range, each with an echo
+    set_echo('{31, 1029}, '{150, -150});
+    configure(2, 16, 600, 400, 28, 1029, 0, 10, 10, 3);
+    run_traffic(600);
+    pause_traffic();
+    read_all_taps();
+    configure(-2, 16, 600, 400, 1029, 28, 0, 10, 10, 3);
     run_traffic(600);
     pause_traffic();
     read_all_taps();
