@@ -40,7 +40,8 @@
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=gaps", "+test=adapt0", "+test=adapt16", "+test=ahb",
                  "+test=resets", "+test=precoder", "+test=extremes", "+test=resets +seed=2",
-                 "+test=ahb +seed=3", "+test=ahb +seed=4 +hclk_ns=5.012"]
+                 "+test=ahb +seed=3", "+test=ahb +seed=4 +hclk_ns=5.012",
+                 "+test=resets +seed=4 +hclk_ns=4.988"]
   },
   "spec": "doc/interface.rst",
   "model": "model/ec_thp_model.sv",
