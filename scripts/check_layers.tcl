@@ -27,6 +27,7 @@ set vias_up_to [dict create]
 set routed 0
 set checked 0
 set end $odb::dbWireDecoder_END_DECODE
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
@@ -37,7 +38,6 @@ foreach net [$block getNets] {
     continue
   }
   incr routed
-  set decoder [odb::dbWireDecoder]
   $decoder begin $wire
   while {[set op [$decoder next]] != $end} {
     set layer [$decoder getLayer]
@@ -59,7 +59,6 @@ foreach net [$block getNets] {
       }
     }
   }
-  odb::delete_dbWireDecoder $decoder
 }
 
 # special wires on signal nets
