@@ -1,15 +1,8 @@
 #!/usr/bin/env python3
-"""Small scan-inserted netlist of ec_thp's scan ports, for scan_shift.sh.
-
-python3 tests/cases/scan_sample.py OUT.v
-
-Eight chains of 3 to 14 SDFH flops, written the way OpenROAD writes a
-netlist: clk through a buffer and an ICG to chains 0 to 6, hclk to chain 7,
-an inverter inside chain 2, functional logic on every D pin and a reset
-synchroniser flop outside the chains.
-"""
+"""Small scan netlist with ec_thp's ports, as OpenROAD writes one: python3 tests/cases/scan_sample.py OUT.v"""
 import sys
 
+# chain lengths, chain 7 on hclk and an inverter inside chain 2
 LENGTHS = [7, 12, 5, 9, 14, 6, 8, 3]
 HCLK_CHAIN = 7
 INVERTED_CHAIN = 2
