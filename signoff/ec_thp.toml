@@ -59,3 +59,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every functional flop for a scan flop and stitches the eight chains after global placement, where the RTL leaves scan_in unread and ties scan_out low"
+
+# AHB-Lite ports that the register file ties or leaves unread
+[[allow]]
+what = "constant_output"
+names = ["hresp"]
+reason = "the register file answers every transfer with OKAY, so hresp is tied low"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "a transfer is taken on htrans[1] alone, which tells NONSEQ and SEQ from IDLE and BUSY"
