@@ -114,9 +114,9 @@ if {$mode eq "shift"} {
 # scan enable in the flow
 # The flow times scan_en against clk only. In use it is held low (func) or
 # shifts both clocks at 100 MHz (shift), so its paths into the hclk registers
-# exist in neither mode and are left untimed here.
+# are only bounded by the hclk period here, and keep their hold check.
 if {$mode eq "flow"} {
-  set_false_path -from [get_ports scan_en] -to [get_clocks hclk]
+  set_max_delay 5000 -from [get_ports scan_en] -to [get_clocks hclk]
 }
 
 # configuration and readback crossings
