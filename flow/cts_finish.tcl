@@ -15,6 +15,10 @@ foreach entry $::sram_clock_pins {
   }
   set leaf [[[lindex $nearest 1] findITerm CLK] getNet]
   $iterm connect $leaf
+
+  # The SRAM pins and their wire took such a leaf over the clock slew limit
+  # (77 ps at TT for 60), so its buffer is sized up.
+  [[$leaf getFirstOutput] getInst] swapMaster [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
   utl::info FLW 223 [format "%s/%s on %s, %.1f um from its register" \
     [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$leaf getName] \
     [expr {[lindex $nearest 0] / 1000.0}]]
