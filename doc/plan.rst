@@ -247,3 +247,11 @@ Every functional flop is a scan flop. There are eight chains, each of one
 clock domain (seven on clk, one on hclk), stitched by placement after global
 placement. The ASAP7 scan flop has only an inverting output, so the chains
 invert. No chain ends on the first stage of a synchroniser.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 826abfd, with ``HEAD_TAPS`` at 12. The first
+routed run on it gave a die of 166.40 x 125.80 um (20,934 um2) at 46%
+starting utilization, which is the outline for the hand-off. A later RTL
+change needs a reason from a report, a review or a failing test.

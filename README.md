@@ -9,33 +9,43 @@ samples a cycle before they go to the FFE. An AHB-Lite register file on a
 200 MHz clock sets the precoder tap, the delays and the step sizes, and
 reads the taps back.
 
-![Placed design](runs/place_global.png)
+![Routed design](runs/routed_layout.png)
 
-The picture shows the placed design: the SRAM copies (grey) stand against
-the north and south edges of a central band, flops are orange, logic blue
-and buffers green.
+The picture shows the routed design's cells: the SRAM copies (grey) stand
+against the north and south edges of a central band, flops are orange,
+logic blue and buffers green.
 
-The design is not signed off. It is placed at 800 MHz on its designed
-floorplan; the scan chains, clock tree, routing and the sign-off run are
-still open, and the table says which targets have a figure yet.
+The design is not signed off. The first routed layout passes every check
+of `signoff run` except removal in the shift mode, the clock-pin slew at
+the typical corner and the record of figures, which stand in
+`signoff/pending` with their figures. That run was made in a build folder
+of its own, not yet by `make signoff` from a clean checkout.
+
+The RTL is frozen at commit 826abfd. The outline that 46% starting
+utilization gives is 166.40 x 125.80 um (die_area_um2 20,934), from the
+first routed run. A later RTL change needs a reason from a report, a review
+or a failing test.
 
 ## Targets
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clk setup at SS 0.63 V 100 C, 5% OCV, after placement | 1.25 ns period | +131 ps slack (func) | runs/place_first.rst |
-| clk setup and hold after routing, SS and FF | 0 ps | not yet measured | |
-| throughput, transmit and receive | 2.0 a cycle each | 2.0 and 2.0 (bench workload) | bench, `+test=workload` |
-| cells | about 50,000 (ceiling 100,000) | 54,542 after placement | runs/place_first.rst |
-| clk insertion delay | at most 350 ps | not yet measured | |
-| clk skew | at most 80 ps | not yet measured | |
-| SLVT share of cells | at most 28% | 18.9% after placement | runs/place_first.rst |
-| static IR drop per rail | at most 3% | not yet measured | |
-| utilization at the floorplan | 46% | 46% (159.6 x 119.3 um core) | runs/place_first.rst |
-| signal layers | M1 to M7 | M2 to M7 set in the flow, not yet routed | |
+| clk setup at SS 0.63 V 100 C, 5% OCV | 0 ps slack at 1.25 ns | +154 ps (func) | runs/route_first.rst |
+| hold at SS and FF | 0 ps | +17 ps SS, +10 ps FF (func); removal -23 ps (shift) | runs/route_first.rst |
+| throughput, transmit and receive | 2.0 a cycle each | 2.0 and 2.0 | bench, `+test=workload` |
+| port budgets (PCS, ADC, error, DAC, FFE, AHB) | as the specification | met (sign-off slack, port skew 25 ps) | runs/route_first.rst |
+| clk insertion delay | at most 350 ps | 334 ps SS, 218 ps FF | runs/route_first.rst |
+| clk skew | at most 80 ps | 60 ps SS, 48 ps FF | runs/route_first.rst |
+| SLVT share of cells | at most 28% | 17.8% | runs/route_first.rst |
+| signal layers | M1 to M7 | M2 to M7, nothing on M8 or M9 | runs/route_first.rst |
+| static IR drop per rail, SRAMs at 1.5 mW | at most 3% | 2.56% | runs/route_first.rst |
+| utilization at the floorplan | 46% | 46% | runs/place_first.rst |
+| cells | about 50,000 (ceiling 100,000) | 58,958 placed, 52,673 logic cells | runs/route_first.rst |
+| DRC and LVS | no error beyond a stock block's | pass | runs/route_first.rst |
 
-The figures come from the placement of commit 826abfd and later commits that
-changed no RTL or flow setting.
+The figures come from the flow of commit 7fcb330 on the RTL of commit
+826abfd. The design has one level, so flat timing across a hierarchy does
+not apply.
 
 ## Repository
 
@@ -60,4 +70,9 @@ The test command, which CI runs after copying in the locked limits, is
 
 It runs `signoff run signoff/ec_thp.toml --only lock,design,bench,coverage,mutants`,
 the flow through global placement with its checks, `signoff run --early`
-on the placed database, and the floorplan check.
+on the placed database, and the floorplan check. `make signoff` builds the
+whole flow to GDS, runs `signoff run signoff/ec_thp.toml` and the project's
+own checks (clock insertion and skew, signal layers, SLVT share, scan shift
+and the four-state reset simulation). It takes about an hour and a half on
+8 threads and runs outside CI. doc/verification.rst lists the bench runs
+and the limits of the checks.
