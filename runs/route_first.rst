@@ -76,7 +76,15 @@ Open
   data input to the reset synchroniser, and with its 0 ps minimum input
   delay it arrives 20 ps before the propagated clock. Delay on that net is
   the fix.
-- Clock-pin slew at TT on 13 flops of the configuration copy, a leaf that
-  drives too many flops.
-- This run was made in a build folder of its own, not by ``make signoff``
-  from a clean checkout.
+- Clock-pin slew at TT on 13 flops of the configuration copy, on the leaf
+  that also takes SRAM clock pins. The flow now gives that leaf a BUFx24
+  driver (commit e7e9a6e), which no sign-off run has judged yet.
+- The clock figures above are from the extracted SPEF. With the platform's
+  wire estimate before routing, slow insertion reads about 437 ps, and the
+  SRAM clock pins are the latest sinks by about 40 ps. Fast-corner hold has
+  only 10 ps of margin.
+- This run was made in a build folder of its own, with the stages after
+  the clock tree called as ORFS targets directly, not by ``make signoff``
+  from a clean checkout. A check of the committed flow end to end reached
+  detailed routing (no overflow, setup +4.9 ps after repair) and was stopped
+  for time.
