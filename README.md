@@ -15,10 +15,11 @@ The picture shows the routed design's cells: the SRAM copies (grey) stand
 against the north and south edges of a central band, flops are orange,
 logic blue and buffers green.
 
-The design is not signed off. The first routed layout passes every check
-of `signoff run` except removal in the shift mode, the clock-pin slew at
-the typical corner and the record of figures, which stand in
-`signoff/pending` with their figures. That run was made in a build folder
+The design is not signed off. On the first routed layout `signoff run`
+passes 26 checks and leaves two open, removal in the shift mode (-23 ps)
+and the clock-pin slew at the typical corner (77 ps against 60), which
+stand in `signoff/pending` with their figures. runs/signoff.csv holds that
+run's figures. That run was made in a build folder
 of its own, not yet by `make signoff` from a clean checkout.
 
 The RTL is frozen at commit 826abfd. The outline that 46% starting
