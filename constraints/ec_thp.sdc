@@ -107,8 +107,15 @@ if {$mode eq "shift"} {
   set_input_delay {*}$clk_outside 0 [get_ports rst_n]
   # The reset may arrive at any time, so its delay is bounded to one clk period.
   set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]
-  # An asynchronous reset takes no hold check.
-  set_false_path -hold -from [get_ports rst_n]
+  if {$mode eq "func"} {
+    # In func, rst_n only reaches the synchroniser's asynchronous pins and
+    # the release is synchronised there, so it takes no hold or removal check.
+    set_false_path -hold -from [get_ports rst_n]
+  }
+  # The flow keeps the hold and removal checks from rst_n: in shift,
+  # test_mode makes rst_n a timed input, whose removal at the synchroniser
+  # (and hold through the bypass) sign-off checks against the propagated
+  # clock, so hold repair has to delay it.
 }
 
 # scan enable in the flow
