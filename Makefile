@@ -76,9 +76,28 @@ check-final: final
 	scripts/scan_shift.sh $(RESULTS)/6_final.v
 	scripts/sim_4state.sh
 
-# the whole flow and its checks, then sign-off into its own folder
+# hand-off views for the top: GDS, LEF, SS and FF timing models, the
+# scan-inserted netlist, SPEF, and the SDC of each mode
+VIEWS = $(FLOW_WORK)/views
+VIEW_TOOL = openroad -exit -no_init -no_splash -threads $(FLOW_THREADS) flow/views.tcl
+
+.PHONY: views
+views: final
+	$(ORFS) vars >/dev/null
+	mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.gds $(VIEWS)/ec_thp.gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/ec_thp.v
+	cp $(RESULTS)/6_final.spef $(VIEWS)/ec_thp.spef
+	. $(OBJECTS)/vars.sh && export ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef && \
+	VIEW=lef OUT=$(VIEWS)/ec_thp.lef $(VIEW_TOOL) && \
+	VIEW=lib VIEW_CORNER=slow OUT=$(VIEWS)/ec_thp_ss.lib $(VIEW_TOOL) && \
+	VIEW=lib VIEW_CORNER=fast OUT=$(VIEWS)/ec_thp_ff.lib $(VIEW_TOOL) && \
+	VIEW=sdc VIEW_MODE=func OUT=$(VIEWS)/ec_thp_func.sdc $(VIEW_TOOL) && \
+	VIEW=sdc VIEW_MODE=shift OUT=$(VIEWS)/ec_thp_shift.sdc $(VIEW_TOOL)
+
+# the whole flow, its checks and views, then sign-off into its own folder
 .PHONY: signoff
-signoff: flow check-final
+signoff: flow check-final views
 	signoff run signoff/ec_thp.toml -j $(FLOW_THREADS) --out $(FLOW_WORK)/signoff
 
 # floorplan and pin targets on the placed design
