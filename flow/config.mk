@@ -54,6 +54,13 @@ export POST_PDN_TCL = $(FLOW_SCRIPTS)/pdn_checks.tcl
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/place_checks.tcl
 
+# repair
+# Routed wires came out slower than the estimates that repair works from:
+# 346 ps of slew at FF for a limit of 320 on one broadcast net, and 1.8 ps
+# of hold missed at an SRAM address pin with 15 ps asked for. Repair aims
+# 15% below the slew limit and 25 ps above hold.
+export SLEW_MARGIN = 15
+
 # routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
@@ -69,7 +76,7 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 25
 
 # routing
 # Antennas are repaired in our own hook, with a ratio margin.
