@@ -28,11 +28,22 @@ CTS_INPUTS = $(STAMPS)/place $(FLOW_CONFIG) flow/scan_stitch.tcl flow/cts_prepar
 	flow/cts_finish.tcl constraints/ec_thp.sdc
 GRT_INPUTS = $(STAMPS)/cts $(FLOW_CONFIG) flow/route_antennas.tcl
 ROUTE_INPUTS = $(STAMPS)/grt $(FLOW_CONFIG)
-FINAL_INPUTS = $(STAMPS)/route $(FLOW_CONFIG) flow/final_layers.tcl
+ECO_INPUTS = $(STAMPS)/route $(FLOW_CONFIG) flow/eco.tcl constraints/ec_thp.sdc
+FINAL_INPUTS = $(STAMPS)/eco $(FLOW_CONFIG) flow/final_layers.tcl
+
+# The ECO on the routed block runs outside the flow's own targets, with its
+# variables and from its folder.
+ECO_TOOL = openroad -exit -no_init -no_splash -threads $(FLOW_THREADS)
+ECO = $(ORFS) vars >/dev/null && . $(OBJECTS)/vars.sh && \
+	cd $(FLOW_HOME) && export SCRIPTS_DIR=$(FLOW_HOME)/scripts && \
+	ECO_PHASE=extract $(ECO_TOOL) -log $(FLOW_WORK)/logs/asap7/ec_thp/base/5_4_eco_extract.log \
+	$(CURDIR)/flow/eco.tcl && \
+	ECO_PHASE=repair $(ECO_TOOL) -log $(FLOW_WORK)/logs/asap7/ec_thp/base/5_5_eco.log \
+	$(CURDIR)/flow/eco.tcl
 
 # A stage runs again only when the content of its inputs, the settings or the
 # tools change. The stamp holds the hash and is written after a clean run.
-# $(1) stage, $(2) stage before, $(3) inputs, $(4) ORFS targets, $(5) result
+# $(1) stage, $(2) stage before, $(3) inputs, $(4) command, $(5) result
 define stage
 .PHONY: $(1)
 $(1): $(2)
@@ -41,23 +52,24 @@ $(1): $(2)
 	if [ -f $(5) ] && [ "$$$$hash" = "$$$$(cat $(STAMPS)/$(1) 2>/dev/null)" ]; then \
 		echo "$(1): up to date"; \
 	else \
-		rm -f $(STAMPS)/$(1) && $(ORFS) $(4) && echo $$$$hash > $(STAMPS)/$(1); \
+		rm -f $(STAMPS)/$(1) && $(4) && echo $$$$hash > $(STAMPS)/$(1); \
 	fi
 endef
 
 $(eval $(call stage,netlist,,$(NETLIST_INPUTS),\
-	yosys-dependencies do-yosys-canonicalize do-yosys,$(RESULTS)/1_2_yosys.v))
-$(eval $(call stage,synth,netlist,$(SYNTH_INPUTS),do-1_synth,$(RESULTS)/1_synth.odb))
+	$(ORFS) yosys-dependencies do-yosys-canonicalize do-yosys,$(RESULTS)/1_2_yosys.v))
+$(eval $(call stage,synth,netlist,$(SYNTH_INPUTS),$(ORFS) do-1_synth,$(RESULTS)/1_synth.odb))
 $(eval $(call stage,floorplan,synth,$(FLOORPLAN_INPUTS),\
-	do-floorplan,$(RESULTS)/2_floorplan.odb))
+	$(ORFS) do-floorplan,$(RESULTS)/2_floorplan.odb))
 $(eval $(call stage,place,floorplan,$(PLACE_INPUTS),\
-	do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,$(RESULTS)/3_3_place_gp.odb))
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,$(RESULTS)/3_3_place_gp.odb))
 $(eval $(call stage,cts,place,$(CTS_INPUTS),\
-	do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-cts,$(RESULTS)/4_cts.odb))
-$(eval $(call stage,grt,cts,$(GRT_INPUTS),do-5_1_grt,$(RESULTS)/5_1_grt.odb))
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-cts,$(RESULTS)/4_cts.odb))
+$(eval $(call stage,grt,cts,$(GRT_INPUTS),$(ORFS) do-5_1_grt,$(RESULTS)/5_1_grt.odb))
 $(eval $(call stage,route,grt,$(ROUTE_INPUTS),\
-	do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(RESULTS)/5_route.odb))
-$(eval $(call stage,final,route,$(FINAL_INPUTS),do-finish do-gds,$(RESULTS)/6_final.gds))
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(RESULTS)/5_3_fillcell.odb))
+$(eval $(call stage,eco,route,$(ECO_INPUTS),$(ECO),$(RESULTS)/5_route.odb))
+$(eval $(call stage,final,eco,$(FINAL_INPUTS),$(ORFS) do-finish do-gds,$(RESULTS)/6_final.gds))
 
 # everything, from the RTL to the GDS
 .PHONY: flow
