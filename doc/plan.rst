@@ -230,7 +230,9 @@ Clock and power
 The clock enters at the southwest corner and is carried on a buffered trunk
 to the centre of the register mass, where the tree is built. Insertion delay
 must stay at most 350 ps and skew at most 80 ps at every corner. The SRAM
-clock pins join the register tree. Clock gates are few and large: the
+clock pins join the register tree, each SRAM through a buffer of its own
+beside its pins, at the level of the leaf buffers, so that the SRAM load
+does not slow the clock edge at the registers of a leaf. Clock gates are few and large: the
 echo pipeline (enabled by the advance), the tap accumulators and the
 register file. Flops and clock buffers are LVT, and SLVT is kept to at most
 28% of the cells.
