@@ -12,10 +12,20 @@ run                           stage reached    WNS (ps) TNS (ps)  hold (ps) over
 synth, HEAD_TAPS 16           synthesis        n/a      n/a       n/a       n/a        n/a   9,392      synth_head_taps.rst
 place, HEAD_TAPS 12           global placement +131     0         -19 (1)   n/a        n/a   6,706      place_first.rst
 route, first pass             GDS, sign-off    +154     0         +10 (2)   0          0     7,431      route_first.rst
+clean checkout, make signoff  GDS, sign-off    +103     0         -1.8 (3)  0          0     7,428      signoff_clean.rst
+SRAM clock buffers, margins   GDS, sign-off    +117     0         -19 (4)   0          0     7,638      signoff_eco.rst
+same, after the routed ECO    GDS, sign-off    +119     0         +18 (5)   0          0     7,639      signoff_eco.rst
 ============================= ================ ======== ========= ========= ========== ===== ========== =========================
 
 (1) Ideal clocks, before the tree and hold repair: SRAM read-address pins
 against the macro's 50 ps hold time.
 
 (2) func at FF after routing. Removal in shift misses by 23 ps at FF
-(open, see the record).
+(open in that run, and met from the clean-checkout run on).
+
+(3) func at FF, an SRAM read address. 30 pins over the slew limit at FF and
+five clock pins over it at TT in the same run.
+
+(4) func at SS, ``scan_in[5]`` into the first flop of its chain.
+
+(5) func at FF. Every sign-off check passes in this run.

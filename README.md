@@ -12,15 +12,19 @@ reads the taps back.
 ![Routed design](runs/routed_layout.png)
 
 The picture shows the routed design's cells: the SRAM copies (grey) stand
-against the north and south edges of a central band, flops are orange,
+against the north and south edges of a central band, and the hatched
+strips are the soft blockages over their channels. Flops are orange,
 logic blue and buffers green.
 
-The design is not signed off. On the first routed layout `signoff run`
-passes 26 checks and leaves two open, removal in the shift mode (-23 ps)
-and the clock-pin slew at the typical corner (77 ps against 60), which
-stand in `signoff/pending` with their figures. runs/signoff.csv holds that
-run's figures. That run was made in a build folder
-of its own, not yet by `make signoff` from a clean checkout.
+`make signoff` from a clean checkout builds the design to GDS, mends
+the last slew and hold misses by an ECO on the routed database, runs the
+project's own checks, writes the hand-off views and runs
+`signoff run signoff/ec_thp.toml` in `func` and `shift` at SS, TT and FF.
+The design is signed off: on the layout of that run `signoff run` ends in
+SIGNOFF PASS, with 27 checks passed, `signoff/pending` empty and
+runs/signoff.csv written from it (runs/signoff_eco.rst). That run did not
+compare the locked limits, because its build folder had none next to it;
+CI compares them on every run.
 
 The RTL is frozen at commit 826abfd. The outline that 46% starting
 utilization gives is 166.40 x 125.80 um (die_area_um2 20,934), from the
@@ -31,22 +35,31 @@ or a failing test.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clk setup at SS 0.63 V 100 C, 5% OCV | 0 ps slack at 1.25 ns | +154 ps (func) | runs/route_first.rst |
-| hold at SS and FF | 0 ps | +17 ps SS, +10 ps FF (func); removal -23 ps (shift) | runs/route_first.rst |
+| clk setup at SS 0.63 V 100 C, 5% OCV | 0 ps slack at 1.25 ns | +119 ps (func) | runs/signoff_eco.rst |
+| hold at SS, TT and FF | 0 ps | +32, +27, +18 ps (func and shift); removal +34 ps at FF (shift) | runs/signoff_eco.rst |
 | throughput, transmit and receive | 2.0 a cycle each | 2.0 and 2.0 | bench, `+test=workload` |
-| port budgets (PCS, ADC, error, DAC, FFE, AHB) | as the specification | met (sign-off slack, port skew 25 ps) | runs/route_first.rst |
-| clk insertion delay | at most 350 ps | 334 ps SS, 218 ps FF | runs/route_first.rst |
-| clk skew | at most 80 ps | 60 ps SS, 48 ps FF | runs/route_first.rst |
-| SLVT share of cells | at most 28% | 17.8% | runs/route_first.rst |
-| signal layers | M1 to M7 | M2 to M7, nothing on M8 or M9 | runs/route_first.rst |
-| static IR drop per rail, SRAMs at 1.5 mW | at most 3% | 2.56% | runs/route_first.rst |
-| utilization at the floorplan | 46% | 46% | runs/place_first.rst |
-| cells | about 50,000 (ceiling 100,000) | 58,958 placed, 52,673 logic cells | runs/route_first.rst |
-| DRC and LVS | no error beyond a stock block's | pass | runs/route_first.rst |
+| port budgets (PCS, ADC, error, DAC, FFE, AHB) | as the specification | met (sign-off slack, port skew 21 ps) | runs/signoff_eco.rst |
+| clk insertion delay | at most 350 ps | 318 ps SS, 201 ps FF | runs/signoff_eco.rst |
+| clk skew | at most 80 ps | 44 ps SS, 31 ps FF | runs/signoff_eco.rst |
+| slew, data and clock pins | 320 ps, 60 ps at TT | met | runs/signoff_eco.rst |
+| SLVT share of cells | at most 28% | 17.0% | runs/signoff_eco.rst |
+| signal layers | M1 to M7 | M2 to M7, nothing on M8 or M9 | runs/signoff_eco.rst |
+| static IR drop per rail, SRAMs at 1.5 mW | at most 3% | 2.56% | runs/signoff_eco.rst |
+| utilization at the floorplan | 46% | 46% (48.8% after routing) | runs/place_first.rst |
+| cells | about 50,000 (ceiling 100,000) | 61,777 placed, 52,673 logic cells | runs/signoff_eco.rst |
+| DRC and LVS | no error beyond a stock block's | pass | runs/signoff_eco.rst |
 
-The figures come from the flow of commit 7fcb330 on the RTL of commit
-826abfd. The design has one level, so flat timing across a hierarchy does
-not apply.
+The figures come from the flow of commit 1f9837c on the RTL of commit
+826abfd. Paths through an SRAM rest on its typical-only Liberty view,
+derated at SS and FF, and are estimates. The design has one level, so flat
+timing across a hierarchy does not apply.
+
+## Hand-off
+
+`make views` writes the views for the top level into `build/flow/views`:
+GDS, LEF, SS and FF timing models, the scan-inserted netlist, SPEF and the
+SDC of each mode. doc/integration.rst tells how the block is placed,
+powered, clocked and tested.
 
 ## Repository
 
@@ -54,8 +67,8 @@ Repository layout: `rtl/` (the design, one module per file), `model/` (the
 reference model), `tb/` (the testbench and the SRAM model), `constraints/`
 and `flow/` (constraints by mode, the flow settings and its Tcl hooks),
 `scripts/` (the project's own checks), `signoff/` (the sign-off
-configuration and open items), `doc/` (the specification, the interface and
-the review table) and `runs/` (the run table and records).
+configuration and open items), `doc/` (the specification, the interface,
+the review table, verification and integration notes) and `runs/` (the run table and records).
 
 ## Tools
 
@@ -72,8 +85,9 @@ The test command, which CI runs after copying in the locked limits, is
 It runs `signoff run signoff/ec_thp.toml --only lock,design,bench,coverage,mutants`,
 the flow through global placement with its checks, `signoff run --early`
 on the placed database, and the floorplan check. `make signoff` builds the
-whole flow to GDS, runs `signoff run signoff/ec_thp.toml` and the project's
-own checks (clock insertion and skew, signal layers, SLVT share, scan shift
-and the four-state reset simulation). It takes about an hour and a half on
-8 threads and runs outside CI. doc/verification.rst lists the bench runs
+whole flow to GDS with the routed ECO, runs the project's own checks (clock
+insertion and skew, signal layers, SLVT share, scan shift and the
+four-state reset simulation), writes the views and runs
+`signoff run signoff/ec_thp.toml`. It takes about an hour and three
+quarters on 8 threads and runs outside CI. doc/verification.rst lists the bench runs
 and the limits of the checks.
