@@ -37,6 +37,10 @@ The SRAM has a Liberty view at the typical corner only, and the block's
 constraints stand it in at both corners with derates of 0.90 and 1.10, so
 every arc through an SRAM is an estimate.
 
+Sign-off does not judge the views. They were only read by eye: from
+``clk`` to ``dac_valid`` at the smallest load the models give 478 ps at SS
+and 274 ps at FF.
+
 Placement
 ---------
 
