@@ -38,8 +38,8 @@ constraints stand it in at both corners with derates of 0.90 and 1.10, so
 every arc through an SRAM is an estimate.
 
 Sign-off does not judge the views. They were only read by eye: from
-``clk`` to ``dac_valid`` at the smallest load the models give 478 ps at SS
-and 274 ps at FF.
+``clk`` to ``dac_valid`` at the smallest load the models give 469 ps at SS
+and 267 ps at FF.
 
 Placement
 ---------
