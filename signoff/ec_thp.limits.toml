@@ -109,3 +109,8 @@ min = 2.0
 [[goal]]
 figure = "bench_rx_samples_per_cycle"
 min = 2.0
+
+# outline set at RTL freeze: the die that 46% starting utilization gives
+[[goal]]
+figure = "die_area_um2"
+max = 20935

@@ -78,7 +78,7 @@ Verilog and KLayout.
 
 ## Test
 
-The test command, which CI runs after copying in the locked limits, is
+The test command, which CI runs, is
 
     make ci
 
