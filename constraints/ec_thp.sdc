@@ -101,21 +101,19 @@ if {$mode eq "shift"} {
   set_output_delay {*}$hclk_outside -max 625 $hclk_scan_out
   set_output_delay {*}$hclk_outside -min 0 $hclk_scan_out
 
-  # rst_n is asserted asynchronously and released through the reset
-  # synchroniser. Its delay of 0 only marks the port as timed, and the
-  # bound below replaces it.
+  # rst_n is asynchronous and both of its edges pass the reset
+  # synchroniser's two plain flops. Its delay of 0 only marks the port as
+  # timed, and the bound below replaces it.
   set_input_delay {*}$clk_outside 0 [get_ports rst_n]
-  # The reset may arrive at any time, so its delay is bounded to one clk period.
+  # The reset may change at any time, so its delay is bounded to one clk period.
   set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]
   if {$mode eq "func"} {
-    # In func, rst_n only reaches the synchroniser's asynchronous pins and
-    # the release is synchronised there, so it takes no hold or removal check.
+    # In func, rst_n only reaches the synchroniser's first stage, so it takes no hold check.
     set_false_path -hold -from [get_ports rst_n]
   }
-  # The flow keeps the hold and removal checks from rst_n: in shift,
-  # test_mode makes rst_n a timed input, whose removal at the synchroniser
-  # (and hold through the bypass) sign-off checks against the propagated
-  # clock, so hold repair has to delay it.
+  # The flow keeps the hold check from rst_n: in shift, test_mode makes
+  # rst_n a timed input through the bypass, whose hold sign-off checks
+  # against the propagated clock, so hold repair has to delay it.
 }
 
 # scan enable in the flow

@@ -37,9 +37,11 @@ export SYNTH_CANONICALIZE_TCL = $(FLOW_SCRIPTS)/synth_cells.tcl
 export ABC_CLOCK_PERIOD_IN_PS = 1250
 
 # floorplan
-export CORE_UTILIZATION = 46
-export CORE_ASPECT_RATIO = 0.75
-export CORE_MARGIN = 2
+# The outline was set at RTL freeze, where 46% starting utilization gave
+# 20,934 um2. The die is that area at 4:3 on the row and site grid: 449 rows
+# of 3,018 sites from the first legal origin, and about 2 um to each edge.
+export DIE_AREA = 0 0 167.067 125.300
+export CORE_AREA = 2.052 2.160 165.024 123.390
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export SRAM_CHANNEL = 15

@@ -2,8 +2,7 @@
 
 # Every functional flop becomes the scan flop of the same drive and Vt, with
 # SE on scan_en. This runs before the core is sized, so the core and the
-# placer see the larger cells. The reset synchroniser's two flops have an
-# asynchronous reset, which no ASAP7 scan flop has, so they stay plain.
+# placer see the larger cells.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
@@ -52,15 +51,11 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
-set plain 0
 foreach inst [$block getInsts] {
-  if {[regexp {^DFF} [[$inst getMaster] getName]]} {
-    if {![string match *reset_sync* [$inst getName]]} {
-      utl::error FLW 202 "[$inst getName] has no scan flop"
-    }
-    incr plain
+  if {[regexp {^(ASYNC_)?DFF} [[$inst getMaster] getName]]} {
+    utl::error FLW 202 "[$inst getName] has no scan flop"
   }
 }
-utl::info FLW 203 "$swapped flops swapped to scan flops, $plain left plain in the reset synchroniser"
+utl::info FLW 203 "$swapped flops swapped to scan flops"
 
 source $::env(EC_THP_SDC)

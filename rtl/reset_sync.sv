@@ -1,4 +1,4 @@
-// Reset synchroniser: asynchronous assertion, release after two clk edges
+// Reset synchroniser: both edges of rst_n pass two clk flops
 module reset_sync (
   input  logic clk,
   input  logic rst_n,
@@ -9,14 +9,12 @@ module reset_sync (
   logic meta;
   logic held;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      meta <= 1'b0;
-      held <= 1'b0;
-    end else begin
-      meta <= 1'b1;
-      held <= meta;
-    end
+  // Plain flops with no asynchronous clear, so the reset reaches the
+  // synchronous-reset flops and the clock-gate enables only on a clk edge,
+  // on the way in as well as on the way out.
+  always_ff @(posedge clk) begin
+    meta <= rst_n;
+    held <= meta;
   end
 
   // scan bypass

@@ -27,8 +27,6 @@ proc um {block value} {
 
 # flow settings
 set targets {
-  CORE_UTILIZATION 46
-  CORE_ASPECT_RATIO 0.75
   MAX_ROUTING_LAYER M7
 }
 foreach {name value} $targets {
@@ -62,17 +60,27 @@ foreach inst [$floorplan getInsts] {
 set core [$floorplan getCoreArea]
 set core_area [expr {[um $floorplan [$core dx]] * [um $floorplan [$core dy]]}]
 set utilization [expr {100.0 * $area / $core_area}]
-if {abs($utilization - 46.0) > 1.5} {
-  fail [format "utilization at the floorplan %.1f%%, the target is 46%% within 1.5" $utilization]
+if {abs($utilization - 46.0) > 0.5} {
+  fail [format "utilization at the floorplan %.2f%%, the target is 46%% within 0.5" $utilization]
 } else {
-  pass [format "utilization at the floorplan %.1f%%" $utilization]
+  pass [format "utilization at the floorplan %.2f%%" $utilization]
 }
-set aspect [expr {double([$core dy]) / [$core dx]}]
-if {abs($aspect - 0.75) > 0.02} {
-  fail [format "core height over width %.3f, the target is 0.75" $aspect]
+
+# The die is 4:3 within one site width and one row height.
+set die [$floorplan getDieArea]
+set die_width [um $floorplan [$die dx]]
+set die_height [um $floorplan [$die dy]]
+set site [[lindex [$floorplan getRows] 0] getSite]
+set site_width [um $floorplan [$site getWidth]]
+set row_height [um $floorplan [$site getHeight]]
+set width_error [expr {abs($die_width - 4.0 / 3.0 * $die_height)}]
+set height_error [expr {abs($die_height - 0.75 * $die_width)}]
+if {$width_error > $site_width || $height_error > $row_height} {
+  fail [format "die %.3f x %.3f um is not 4:3 (width off by %.3f um, height by %.3f um)" \
+    $die_width $die_height $width_error $height_error]
 } else {
-  pass [format "core %.2f x %.2f um, height over width %.3f" \
-    [um $floorplan [$core dx]] [um $floorplan [$core dy]] $aspect]
+  pass [format "die %.3f x %.3f um, %.1f um2, 4:3 within %.3f um in width" \
+    $die_width $die_height [expr {$die_width * $die_height}] $width_error]
 }
 
 # the placed design from here on

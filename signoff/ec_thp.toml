@@ -24,7 +24,7 @@ model = ["tb/fakeregfile_64x64.sv"]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "rst_n is asserted asynchronously and released through reset_sync into the clk domain"
+reason = "rst_n is asynchronous, and both of its edges pass the two plain flops of reset_sync into the clk domain"
 
 [[crossing]]
 scheme = "other"
