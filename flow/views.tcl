@@ -1,6 +1,7 @@
 # Hand-off views of the routed block, one kind a session
 # openroad -exit -no_init flow/views.tcl, with the flow variables in the
 # environment, ODB, SPEF, OUT (the file to write) and VIEW set:
+#   clock_slew  clock-port transitions at VIEW_CORNER, as Tcl for the lib view
 #   lib   timing model at VIEW_CORNER (slow or fast), from the func constraints
 #   sdc   constraints of VIEW_MODE (func or shift), written flat
 #   lef   abstract
@@ -61,18 +62,45 @@ if {$mode ni {func shift}} {
 set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
 
-# The timing model leaves the input drivers to the top, which times its
-# own, so set_driving_cell does nothing while the SDC is read. Kept, it
-# adds the driver's delay into every arc of the model.
+# The timing model leaves input drivers and output loads to the top, which
+# times its own, so set_driving_cell and set_load do nothing while the SDC
+# is read. Kept, the driver's delay goes into every arc, and the load is
+# counted once in the arrival and again in the model's load tables.
 if {$view eq "lib"} {
   rename set_driving_cell sdc_set_driving_cell
   proc set_driving_cell {args} {}
+  rename set_load sdc_set_load
+  proc set_load {args} {}
 }
 read_spef $::env(SPEF)
 read_sdc $::env(EC_THP_SDC)
 set_propagated_clock [all_clocks]
 
+# Without its driver a clock port would switch in zero time, and the first
+# clock buffers would come out faster in the model than in the block. The
+# transitions that the SDC's driver gives are measured in a session of
+# their own, where the driver stays, and set on the clock ports here.
+if {$view eq "lib"} {
+  if {![info exists ::env(CLOCK_SLEW)] || ![file exists $::env(CLOCK_SLEW)]} {
+    fail "no clock-port transitions (set CLOCK_SLEW)"
+  }
+  source $::env(CLOCK_SLEW)
+}
+
 switch -- $view {
+  clock_slew {
+    set out [open $::env(OUT) w]
+    foreach clock [all_clocks] {
+      foreach port [get_property $clock sources] {
+        set name [get_full_name $port]
+        puts $out [format "set_input_transition -rise %.2f \[get_ports %s\]" \
+          [get_property $port slew_max_rise] $name]
+        puts $out [format "set_input_transition -fall %.2f \[get_ports %s\]" \
+          [get_property $port slew_max_fall] $name]
+      }
+    }
+    close $out
+  }
   sdc {
     write_sdc -no_timestamp $::env(OUT)
   }

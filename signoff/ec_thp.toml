@@ -70,3 +70,119 @@ reason = "the register file answers every transfer with OKAY, so hresp is tied l
 what = "unread_input"
 names = ["htrans[0]"]
 reason = "a transfer is taken on htrans[1] alone, which tells NONSEQ and SEQ from IDLE and BUSY"
+
+# hand-off views, committed from the signed-off layout
+[[rebuilt]]
+committed = "views/ec_thp.lef"
+built = "build/flow/views/ec_thp.lef"
+
+[[rebuilt]]
+committed = "views/ec_thp_*.lib"
+built = "build/flow/views/ec_thp_*.lib"
+
+# faults of the project's own checks
+# A check on the layout waits for its stage, which is up to date in a copy only
+# when the result of every stage up to it is there, so each fault needs them.
+[[fault]]
+name = "clock_slow_leaf"
+build = "ODB=build/flow/results/asap7/ec_thp/base/6_final.odb openroad -exit -no_init -no_splash tests/cases/clock_slow_leaf.tcl"
+command = "make check-clock"
+says = "FAIL clock: slow skew"
+needs = [
+  "build/flow/results/asap7/ec_thp/base/1_2_yosys.v",
+  "build/flow/results/asap7/ec_thp/base/1_synth.odb",
+  "build/flow/results/asap7/ec_thp/base/2_floorplan.odb",
+  "build/flow/results/asap7/ec_thp/base/3_3_place_gp.odb",
+  "build/flow/results/asap7/ec_thp/base/4_cts.odb",
+  "build/flow/results/asap7/ec_thp/base/5_1_grt.odb",
+  "build/flow/results/asap7/ec_thp/base/5_3_fillcell.odb",
+  "build/flow/results/asap7/ec_thp/base/5_route.odb",
+  "build/flow/results/asap7/ec_thp/base/6_final.gds",
+  "build/flow/results/asap7/ec_thp/base/6_final.odb",
+  "build/flow/results/asap7/ec_thp/base/6_final.spef",
+]
+
+[[fault]]
+name = "layers_m8_detour"
+build = "ODB=build/flow/results/asap7/ec_thp/base/6_final.odb openroad -exit -no_init -no_splash tests/cases/layers_m8_detour.tcl"
+command = "make check-layers"
+says = "FAIL layers: 1 signal nets reach above M7"
+needs = [
+  "build/flow/results/asap7/ec_thp/base/1_2_yosys.v",
+  "build/flow/results/asap7/ec_thp/base/1_synth.odb",
+  "build/flow/results/asap7/ec_thp/base/2_floorplan.odb",
+  "build/flow/results/asap7/ec_thp/base/3_3_place_gp.odb",
+  "build/flow/results/asap7/ec_thp/base/4_cts.odb",
+  "build/flow/results/asap7/ec_thp/base/5_1_grt.odb",
+  "build/flow/results/asap7/ec_thp/base/5_3_fillcell.odb",
+  "build/flow/results/asap7/ec_thp/base/5_route.odb",
+  "build/flow/results/asap7/ec_thp/base/6_final.gds",
+  "build/flow/results/asap7/ec_thp/base/6_final.odb",
+]
+
+[[fault]]
+name = "slvt_swap"
+build = "ODB=build/flow/results/asap7/ec_thp/base/6_final.odb openroad -exit -no_init -no_splash tests/cases/slvt_swap.tcl"
+command = "make check-slvt"
+says = "FAIL slvt: SLVT share"
+needs = [
+  "build/flow/results/asap7/ec_thp/base/1_2_yosys.v",
+  "build/flow/results/asap7/ec_thp/base/1_synth.odb",
+  "build/flow/results/asap7/ec_thp/base/2_floorplan.odb",
+  "build/flow/results/asap7/ec_thp/base/3_3_place_gp.odb",
+  "build/flow/results/asap7/ec_thp/base/4_cts.odb",
+  "build/flow/results/asap7/ec_thp/base/5_1_grt.odb",
+  "build/flow/results/asap7/ec_thp/base/5_3_fillcell.odb",
+  "build/flow/results/asap7/ec_thp/base/5_route.odb",
+  "build/flow/results/asap7/ec_thp/base/6_final.gds",
+  "build/flow/results/asap7/ec_thp/base/6_final.odb",
+]
+
+[[fault]]
+name = "scan_cut_si"
+build = "sed -i -f tests/cases/scan_cut_si.sed build/flow/results/asap7/ec_thp/base/6_final.v"
+command = "make check-scan"
+says = "FAIL scan: 1 of 8 chains broken"
+release = true
+needs = [
+  "build/flow/results/asap7/ec_thp/base/1_2_yosys.v",
+  "build/flow/results/asap7/ec_thp/base/1_synth.odb",
+  "build/flow/results/asap7/ec_thp/base/2_floorplan.odb",
+  "build/flow/results/asap7/ec_thp/base/3_3_place_gp.odb",
+  "build/flow/results/asap7/ec_thp/base/4_cts.odb",
+  "build/flow/results/asap7/ec_thp/base/5_1_grt.odb",
+  "build/flow/results/asap7/ec_thp/base/5_3_fillcell.odb",
+  "build/flow/results/asap7/ec_thp/base/5_route.odb",
+  "build/flow/results/asap7/ec_thp/base/6_final.gds",
+  "build/flow/results/asap7/ec_thp/base/6_final.v",
+]
+
+[[fault]]
+name = "4state_no_dac_sample_reset"
+build = "patch -p1 --quiet -i tests/cases/4state_no_dac_sample_reset.patch"
+command = "make check-4state"
+says = "output samples X, Z or off their reset value"
+
+[[fault]]
+name = "floorplan_tall_die"
+build = "ODB=build/flow/results/asap7/ec_thp/base/2_floorplan.odb openroad -exit -no_init -no_splash tests/cases/floorplan_tall_die.tcl"
+command = "make check-floorplan"
+says = "is not 4:3"
+needs = [
+  "build/flow/results/asap7/ec_thp/base/1_2_yosys.v",
+  "build/flow/results/asap7/ec_thp/base/1_synth.odb",
+  "build/flow/results/asap7/ec_thp/base/2_floorplan.odb",
+  "build/flow/results/asap7/ec_thp/base/3_3_place_gp.odb",
+]
+
+[[fault]]
+name = "views_renamed_pin"
+build = "sed -i -f tests/cases/views_renamed_pin.sed build/flow/views/ec_thp_ss.lib"
+command = "make check-views"
+says = "FAIL views: hreadyout is a pin of the LEF but not of the SS Liberty"
+needs = [
+  "build/flow/results/asap7/ec_thp/base/6_final.odb",
+  "build/flow/results/asap7/ec_thp/base/6_final.spef",
+  "build/flow/views/ec_thp.gds",
+  "build/flow/views/ec_thp.v",
+]
