@@ -4,7 +4,7 @@ ec_thp interface
 ``ec_thp`` precodes the transmit symbols of one 2.5GBASE-T1 port and cancels
 their echo from the receive samples. This page gives everything that can be
 seen at its ports and registers, in enough detail to verify the block from
-it. The reasons behind the numbers are in the plan (doc/plan.rst).
+it. The reasons behind the numbers are in the ec_thp plan.
 
 Ports
 -----
@@ -16,8 +16,9 @@ registered at the boundary.
 port           dir   width clock  function
 ============== ===== ===== ====== ===========================================
 clk            in    1            datapath clock, 800 MHz
-rst_n          in    1            clk-domain reset, active low, asynchronous
-                                  assertion
+rst_n          in    1            clk-domain reset, active low, asynchronous;
+                                  both edges pass a two-flop synchroniser
+                                  on clk (see Resets)
 hclk           in    1            AHB clock, 200 MHz, asynchronous to clk
 hresetn        in    1     hclk   AHB-domain reset, active low, synchronous
 pcs_sym        in    4     clk    two PAM4 symbols, [1:0] is the earlier
@@ -43,7 +44,8 @@ hresp          out   1     hclk   always OKAY (0)
 scan_en        in    1            scan shift enable, 0 in functional use
 test_mode      in    1            test mode, 0 in functional use
 scan_in        in    8            scan chain inputs
-scan_out       out   8            scan chain outputs, 0 in functional use
+scan_out       out   8            scan chain outputs; 0 in the RTL, the last
+                                  flop of each chain in the netlist
 ============== ===== ===== ====== ===========================================
 
 Formats
@@ -215,7 +217,8 @@ written value. A read of TAPk or BW is taken from the clk domain through a
 handshake and has wait states, at most 12 hclk cycles in all. It returns
 the accumulator as it stood in one clk cycle between its address phase and
 its response. When the clk domain is not ready, or stops being ready while
-the read waits, the read returns 0.
+the read waits, the read returns 0. Reads that meet ``rst_n`` are under
+Resets.
 
 Configuration transfer
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -250,19 +253,58 @@ rst_n
 
 ``rst_n`` resets the clk domain alone: the precoder state, the history
 (which then reads as zero), the head line, every pipeline, the tap and
-baseline-wander accumulators, and the clk copy of the configuration. Its
-minimum length is 4 hclk cycles (20 ns). While it is low, and after it ends
-until the first configuration transfer after it has landed, the clk domain
-is not ready: ``pcs_valid``, ``adc_valid`` and ``err_valid`` are ignored,
-and from the first clk edge after ``rst_n`` falls ``dac_valid`` and
-``ffe_valid`` are low and ``dac_sample`` and ``ffe_sample`` are 0. The
-output registers take the reset synchronously, because the ASAP7 scan flop
-has no asynchronous reset, so a valid that is high when ``rst_n`` falls
-stays high until that edge. The hclk domain starts that transfer by itself, and
-the clk domain is ready no later than 8 hclk cycles (40 ns) after ``rst_n``
-rises, provided ``hresetn`` is high. The first pair accepted after that is
-pair 0, with y[-1] = 0 and every older sample at 0. The register file keeps
-its values.
+baseline-wander accumulators, and the clk copy of the configuration. It is
+asynchronous to ``clk``. Both of its edges pass a synchroniser of two clk
+flops with no asynchronous clear, so the reset acts on the clk domain only
+at clk edges.
+
+Let E be the clk edge at which the synchroniser's first flop takes a change
+of ``rst_n``. E is the first clk edge after the change; when the change
+falls inside that flop's setup and hold window around an edge, E is that
+edge or the next one. The clk domain takes the change at the second clk
+edge after E (E + 2). For a fall clear of any edge's window that is the
+third clk edge after ``rst_n`` falls.
+
+The edge E + 2 of a fall starts the reset. From that edge ``dac_valid`` and
+``ffe_valid`` are low, ``dac_sample`` and ``ffe_sample`` are 0, and the
+accumulators read 0. Up to that edge the block runs as in normal operation,
+so a valid that is high when ``rst_n`` falls stays high until E + 2. The
+output registers take the reset synchronously, and the clk ports change
+only at clk edges. ``pcs_valid``, ``adc_valid`` and ``err_valid`` are
+ignored from the cycle that ends at E + 2. A pair accepted before that
+cycle leaves as in normal operation when it is due before E + 2, and
+otherwise never leaves.
+
+The edge E + 2 of the rise ends the reset. The clk domain stays not ready
+until the first configuration transfer after the rise has landed: the
+valids are still ignored and the outputs stay low. The hclk domain starts
+that transfer by itself, and the clk domain is ready no later than 8 hclk
+cycles (40 ns) after ``rst_n`` rises, provided ``hresetn`` is high. The
+first pair accepted after that is pair 0, with y[-1] = 0 and every older
+sample at 0. The register file keeps its values.
+
+The minimum length of ``rst_n`` low is 4 hclk cycles (20 ns). The
+synchroniser delays both edges by the same two clk edges, so a 20 ns reset
+holds the clk domain in reset for 16 clk cycles, and for at least 15 when
+both edges fall inside a window. That clears everything that ``rst_n``
+must clear. One cycle in reset clears every clk register that has a reset,
+the clock-gate enables being ORed with it. The clk domain's ready flag is
+low, and the acknowledges of the configuration and readback handshakes are
+held high, for at least 15 clk cycles (18.75 ns, more than three hclk
+cycles), so the hclk domain's synchronisers of all three take them: a
+transfer or a readback request still standing is withdrawn,
+STATUS.CLK_READY falls, and a read that waits sees the clk domain stop
+being ready. At power-up the synchroniser holds no known value until it
+has taken ``rst_n``, so the clk ports are defined from the third clk edge
+with ``rst_n`` low.
+
+A read of TAPk or BW ends with OKAY within the 12 hclk cycles of wait
+states of every such read (see AHB-Lite behaviour), whatever ``rst_n``
+does. It returns 0 when the hclk edge that takes its address phase comes
+while ``rst_n`` is low, or when ``rst_n`` falls no later than 3.75 ns
+(three clk periods) after that edge. When ``rst_n`` falls later, while the
+read waits, the read returns 0 or the accumulator as it stood in a clk
+cycle before E + 2 of that fall.
 
 hresetn
 ~~~~~~~
@@ -298,13 +340,21 @@ freeze (adapt bit clear) and an error       the accumulator is unchanged
                                             defined under Receive
 out-of-range register value                 clamped as under Registers
 AHB read after a write of the same word     one wait state, new value
+TAPk or BW read and a fall of ``rst_n``     OKAY, with 0 or a value from
+                                            before the reset, as under Resets
 =========================================== ==================================
 
 Test ports
 ----------
 
-``scan_en`` and ``test_mode`` are 0 in functional use. ``test_mode`` makes
-the clk reset follow ``rst_n`` directly, bypassing its synchroniser, and
-``scan_en`` opens every clock gate. Scan chains are added in the layout:
-eight chains, seven in the clk domain and one in the hclk domain, each from
-``scan_in[k]`` to ``scan_out[k]``. In the RTL ``scan_out`` is 0.
+``scan_en`` and ``test_mode`` are 0 in functional use. ``test_mode``
+bypasses the reset synchroniser: ``rst_n`` then drives the clk domain's
+synchronous resets and clock-gate enables directly and acts at the next clk
+edge, so it must be steady around clk edges, as it is when held high while
+a pattern shifts. ``scan_en`` opens every clock gate. Scan chains are added
+in the layout: eight chains, seven in the clk domain and one in the hclk
+domain, each from ``scan_in[k]`` to ``scan_out[k]``. The reset
+synchroniser's two flops are scan flops like the others. In the RTL
+``scan_out`` is 0. In the netlist each ``scan_out[k]`` follows the last
+flop of its chain in functional use too, so the top must not take it as
+constant.

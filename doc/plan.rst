@@ -179,13 +179,24 @@ The clocks are asynchronous. The modes are ``func`` and ``shift``; in shift
 both clocks run at 100 MHz and ``scan_en`` and ``test_mode`` are held at 1.
 There is no capture mode, so at-speed capture is not signed off.
 
-``rst_n`` is asserted asynchronously into a two-flop reset synchroniser and
-released on the second clk edge after it rises. Every other clk flop takes
-the synchronised reset synchronously, or has no reset where it holds data
-qualified by a valid bit, so that every functional flop can become an ASAP7
-scan flop. ``hresetn`` is synchronous to hclk and goes straight to the AHB
-slave. Every clock-gate enable is ORed with its domain's reset so that the
-gated flops see it. ``test_mode`` bypasses the reset synchroniser.
+``rst_n`` is asynchronous, and both of its edges pass a reset synchroniser
+of two plain clk flops with no asynchronous clear. Only its output drives
+the clk domain's synchronous resets and, ORed in, the clock-gate enables, so
+the reset reaches them only at a clk edge. An asynchronous clear would reach
+the D logic of the synchronous-reset flops, the output valids among them, at
+any point of the cycle, and ``dac_valid`` and ``ffe_valid`` could go
+metastable while the DAC path and the FFE, which are not in reset, sample
+them. The price is two clk edges of latency on the way in, as on the way
+out: a change of ``rst_n`` acts on the clk domain at the second clk edge
+after the one at which the synchroniser's first flop takes it, so the
+outputs clear at the third clk edge after ``rst_n`` falls (one edge more or
+less when it falls close to an edge), and the minimum reset length counts
+that latency. Every other clk flop takes the synchronised reset
+synchronously, or has no reset where it holds data qualified by a valid bit,
+so that every functional flop, the synchroniser's two included, can become
+an ASAP7 scan flop. ``hresetn`` is synchronous to hclk and goes straight to
+the AHB slave. Every clock-gate enable is ORed with its domain's reset so
+that the gated flops see it. ``test_mode`` bypasses the reset synchroniser.
 
 The configuration crosses to clk in one four-phase handshake. The hclk side
 sends a holding copy that no reset clears and that reloads only while the

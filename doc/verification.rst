@@ -4,7 +4,7 @@ ec_thp verification
 The testbench (tb/ec_thp_tb.sv) drives ``ec_thp`` at its ports only and
 compares every DAC pair, every FFE pair, every register read and every tap
 readback with the reference model (model/ec_thp_model.sv). Both were
-written from doc/interface.rst, not from the RTL. The model holds no
+written from the ec_thp interface, not from the RTL. The model holds no
 pipeline. It follows the port activity about 160 cycles behind and
 computes each output from the interface's equations, so a timing rule of
 the interface that the RTL misses shows up as a mismatch.
@@ -16,10 +16,28 @@ fails that search. Pairs in flight at a landing are judged as the
 interface allows (the DAC pair as observed, the FFE pair from the ninth PCS
 pair after the landing).
 
+Resets follow the interface's Resets section. The bench samples ``rst_n``
+at each clk edge, as the synchroniser's first flop takes it in a zero-delay
+simulation, and the model holds the clk domain in reset from the second
+edge after that. A reset watch judges each fall of ``rst_n`` on its own
+terms: for a change within 30 ps of a clk edge, the window the bench takes
+for the flop's setup and hold, it allows either edge that the Resets
+section allows. ``dac_valid``, ``ffe_valid``, ``dac_sample`` and
+``ffe_sample`` must be 0 from the clearing edge, with both valids still
+high in the cycle before it when pairs go in at full rate, and must stay 0
+until the clk domain has left the reset. A monitor fails any change of a
+clk port off a rising clk edge. A TAPk or BW read that meets ``rst_n`` must
+end with OKAY within 12 wait states, and return 0 where the Resets section
+says so. Each of these checks was seen to fail on a broken copy of the RTL
+(the synchroniser's asynchronous clear put back, a third synchroniser
+stage, a one-cycle reset pulse, the DAC and FFE port registers cleared
+asynchronously, the DAC valid without its reset, the readback abort taken
+out of the AHB slave), and the copies were discarded.
+
 Runs
 ----
 
-The bench has twelve runs, 2.8 s of simulation in all under Verilator.
+The bench has twelve runs, 3.0 s of simulation in all under Verilator.
 
 ============================================ ==================================================
 run                                          what it covers
@@ -43,8 +61,17 @@ run                                          what it covers
 ``+test=resets`` (seeds 1, 2 and 4)          each reset alone in mid-traffic and at its minimum
                                              length, both together, resets swept over a
                                              transfer, the first access after each reset, a
-                                             power-up with stale history as bait; seed 4
-                                             drifts hclk to 4.988 ns
+                                             power-up with stale history as bait; ``rst_n``
+                                             falling and rising at random phases of clk, 1 to
+                                             5 ps before or after an edge among them, in full
+                                             traffic, in a transfer and in a tap read, each
+                                             fall judged at its clearing edge; TAPk and BW
+                                             reads with their address phase while ``rst_n``
+                                             is low and reads that ``rst_n`` interrupts up to
+                                             3.75 ns after their address phase, each answered
+                                             0, and a live read after each reset; the seed
+                                             moves the phases, and seed 4 drifts hclk to
+                                             4.988 ns
 ``+test=precoder``                           every tap, previous output and symbol (16 x 256 x
                                              4), against a function written from the
                                              requirement's sentence
@@ -53,16 +80,19 @@ run                                          what it covers
 ============================================ ==================================================
 
 Results of ``signoff run signoff/ec_thp.toml --only design,bench,coverage,mutants``
-at commit f2beaf6: the bench passes 16 of 16 items, coverage reaches 99.57%
-of lines and 97.79% of branches, and the mutants check catches 27 of 30
-drawn mutants and 18 of 20 in control logic.
+on the working tree after commit 626ca6b: the bench passes 16 of 16 items,
+coverage reaches 100% of lines (461 of 461) and 98.88% of branches (177 of
+179), and the mutants check catches 27 of 30 drawn mutants and 18 of 20 in
+control logic. The two branches left are the reset synchroniser's
+``test_mode`` bypass, which no run drives, and the register file's hold
+branch, which its clock gate reaches only with ``scan_en`` high.
 
 Mutants that survive
 --------------------
 
 Five drawn mutants survive. Each was run again against every run of the
-bench. None of them changes anything that doc/interface.rst lets a port
-show, for the reasons below, so they stand as known limits of a port-level
+bench. None of them changes anything that the interface lets a port show,
+for the reasons below, so they stand as known limits of a port-level
 bench.
 
 ===================================================== ==========================================
@@ -96,7 +126,9 @@ The project's own scripts cover what ``signoff`` does not measure:
 script                           checks
 ================================ ===============================================
 scripts/sim_4state.sh            four-state power-up simulation in Icarus: no
-                                 output is X or Z after both resets
+                                 output is X or Z once the resets have reached
+                                 it (clk ports from the third clk edge, hclk
+                                 ports from the first hclk edge)
 scripts/scan_shift.sh            a shift through every scan chain of a netlist
 scripts/check_slvt.tcl           SLVT share of the standard cells, at most 28%
 scripts/check_clock.tcl          clk insertion delay at most 350 ps and skew at

@@ -25,7 +25,9 @@ package ec_thp_model_pkg;
     logic bw_adapt;
   } model_cfg_t;
 
-  // one clk cycle at the ports
+  // One clk cycle at the ports. in_reset marks a cycle that the clk domain
+  // spends in reset, which starts and ends two clk edges after the edge at
+  // which the reset synchroniser takes rst_n; ready is 0 in the cycle before.
   typedef struct packed {
     logic in_reset;
     logic ready;
@@ -226,9 +228,13 @@ package ec_thp_model_pkg;
     function new();
       cfg = reset_cfg();
       clear_state();
+      foreach (acc_log[c, k]) acc_log[c][k] = 0;
+      foreach (bw_log[c]) bw_log[c] = 0;
       cycle = 0;
     endfunction
 
+    // The accumulator logs keep the cycles before a reset, since a tap read
+    // that spans the reset may return a value from one of them.
     function void clear_state();
       ready = 0;
       y_prev = 0;
@@ -237,8 +243,6 @@ package ec_thp_model_pkg;
       foreach (pairs_before[c]) pairs_before[c] = 0;
       foreach (acc[k]) acc[k] = 0;
       bw_acc = 0;
-      foreach (acc_log[c, k]) acc_log[c][k] = 0;
-      foreach (bw_log[c]) bw_log[c] = 0;
       foreach (update_due[s]) update_due[s] = 0;
       clear_tap_due = 0;
       clear_bw_due = 0;
@@ -426,9 +430,13 @@ package ec_thp_model_pkg;
       slot = int'(cycle % CYCLE_RING);
       out_slot = int'(cycle % 8);
 
+      // A cycle in reset: the outputs are 0, the inputs are ignored, and the
+      // accumulators read 0.
       if (in.in_reset) begin
         clear_state();
         cfg = reset_cfg();
+        acc_log[slot] = acc;
+        bw_log[slot] = bw_acc;
         expected = '0;
         cycle++;
         return expected;

@@ -149,9 +149,18 @@ module ec_thp_tb;
   bit log_check[LOG];
   bit check_outputs = 0;
 
-  // The outputs clear at the first clk edge after rst_n falls, so the
-  // cycle in which it falls is not judged.
-  logic rst_n_before = 0;
+  // rst_n as the reset synchroniser's first flop takes it, at the clk edge
+  // that starts each cycle. In a zero-delay simulation that flop always
+  // takes a change at the first edge after it. The clk domain is in reset
+  // in cycle m when rst_n was low at the edge that started cycle m - 2, and
+  // the inputs of cycle m - 1 are then ignored.
+  bit rst_taken[64];
+  initial foreach (rst_taken[c]) rst_taken[c] = 0;
+  always @(posedge clk) rst_taken[(clk_cycle + 1) % 64] = rst_n === 1'b1;
+
+  function automatic bit reset_in_cycle(longint m);
+    return m < 2 || !rst_taken[(m - 2) % 64];
+  endfunction
 
   // throughput counts
   longint measure_from = -1;
@@ -239,6 +248,13 @@ module ec_thp_tb;
     m = clk_cycle;
     slot = int'(m % LOG);
 
+    // the clk domain stops taking inputs one cycle before its reset
+    if (reset_in_cycle(m + 1) && bench_ready) begin
+      bench_ready = 0;
+      observed_count = 0;
+      bench_pairs = 0;
+    end
+
     // outputs of this cycle
     seen.dac_valid = dac_valid;
     seen.dac_sample = dac_sample;
@@ -246,7 +262,7 @@ module ec_thp_tb;
     seen.ffe_sample = ffe_sample;
 
     // after rst_n the first DAC pair marks pair 0
-    if (!bench_ready && await_first_pair && rst_n && dac_valid === 1'b1) begin
+    if (!bench_ready && await_first_pair && !reset_in_cycle(m) && dac_valid === 1'b1) begin
       ready_cycle = m - 2;
       bench_ready = 1;
       await_first_pair = 0;
@@ -274,8 +290,8 @@ module ec_thp_tb;
 
     // inputs of this cycle
     applied = '0;
-    applied.in_reset = !rst_n;
-    applied.ready = bench_ready && rst_n;
+    applied.in_reset = reset_in_cycle(m);
+    applied.ready = bench_ready;
 
     applied.pcs_valid = pcs_on && !(pcs_strobe && strobe_gap[(m + pcs_phase) % 256])
                         && !in_gap_list(pcs_gap_cycles, m);
@@ -322,11 +338,119 @@ module ec_thp_tb;
 
     log_in[slot] = applied;
     log_out[slot] = seen;
-    log_check[slot] = check_outputs && !(!rst_n && rst_n_before);
-    rst_n_before = rst_n;
+    log_check[slot] = check_outputs;
 
+    watch_reset_outputs(m, seen);
     run_checker(m);
   endfunction
+
+  // ---------------------------------------------------------------------
+  // rst_n edges against the clk ports, from the interface's Resets section
+  //
+  // The synchroniser's first flop takes a change of rst_n at the first clk
+  // edge after it, or, when the change falls within its setup and hold
+  // window of an edge, at that edge or the next. The bench takes that
+  // window as RST_WINDOW either side. The clk domain takes the reset at the
+  // second edge after that: from the cycle that edge starts, dac_valid,
+  // ffe_valid, dac_sample and ffe_sample are 0, and they stay 0 until pairs
+  // are accepted again, which cannot be before the clk domain has left the
+  // reset two edges after the edge that takes the rise.
+
+  localparam real RST_WINDOW = 0.030;
+  real clk_rise_time = 0.0;
+  real rst_fall_time = -1.0;
+  real rst_rise_time = -1.0;
+
+  // the first and last cycle in which the outputs may clear after the last
+  // fall, and the first and last cycle that the clk domain may spend out of
+  // reset after the last rise
+  longint clear_low = -1;
+  longint clear_high = -1;
+  longint release_low = -1;
+  longint release_high = -1;
+  bit clear_busy = 0;        // the outputs were known to be valid up to the edge
+  int watch_state = 0;       // 0 idle, 1 waiting for the clearing edge, 2 outputs held at 0
+
+  // set by a run while pairs go in at full rate, so that the cycle before
+  // the clearing edge must still show both valids high
+  bit outputs_busy = 0;
+
+  int resets_judged = 0;
+  int resets_busy = 0;
+  int resets_near_edge = 0;
+  longint port_changes = 0;
+
+  always @(posedge clk) clk_rise_time = $realtime;
+
+  always @(rst_n) begin
+    real after;
+    longint first, last;
+    after = $realtime - clk_rise_time;
+    first = after <= RST_WINDOW ? clk_cycle : clk_cycle + 1;
+    last = clk_period - after <= RST_WINDOW ? clk_cycle + 2 : clk_cycle + 1;
+    if (rst_n === 1'b0) begin
+      rst_fall_time = $realtime;
+      if (check_outputs) begin
+        clear_low = first + 2;
+        clear_high = last + 2;
+        clear_busy = outputs_busy;
+        watch_state = 1;
+        if (last > first) resets_near_edge++;
+      end
+    end else if (rst_n === 1'b1) begin
+      rst_rise_time = $realtime;
+      release_low = first + 2;
+      release_high = last + 2;
+      if (last > first) resets_near_edge++;
+    end
+  end
+
+  function automatic bit outputs_zero(port_out_t seen);
+    return seen.dac_valid === 1'b0 && seen.ffe_valid === 1'b0 && seen.dac_sample === '0 && seen.ffe_sample === '0;
+  endfunction
+
+  function automatic void watch_reset_outputs(longint m, port_out_t seen);
+    case (watch_state)
+      1: begin
+        if (m == clear_low - 1 && clear_busy && !(seen.dac_valid === 1'b1 && seen.ffe_valid === 1'b1))
+          fail($sformatf("RESET EDGE: outputs stopped in cycle %0d, before the reset edge (rst_n fell at %0t, outputs must clear in cycle %0d..%0d): %s",
+                         m, rst_fall_time, clear_low, clear_high, describe(seen)));
+        if (m >= clear_low) begin
+          if (outputs_zero(seen)) begin
+            resets_judged++;
+            if (clear_busy) resets_busy++;
+            watch_state = 2;
+          end else if (m >= clear_high) begin
+            fail($sformatf("RESET EDGE: outputs not 0 in cycle %0d (rst_n fell at %0t, outputs must clear in cycle %0d..%0d): %s",
+                           m, rst_fall_time, clear_low, clear_high, describe(seen)));
+            watch_state = 0;
+          end else if (seen.dac_valid !== seen.ffe_valid && clear_busy) begin
+            fail($sformatf("RESET EDGE: dac_valid and ffe_valid clear in different cycles, one still high in cycle %0d (rst_n fell at %0t): %s",
+                           m, rst_fall_time, describe(seen)));
+          end
+        end
+      end
+      2: begin
+        if (!outputs_zero(seen)) begin
+          if (rst_n !== 1'b1 || rst_rise_time < rst_fall_time || m < release_low + 2)
+            fail($sformatf("RESET EDGE: output in cycle %0d while the clk domain is in reset (rst_n fell at %0t, rose at %0t, release in cycle %0d..%0d): %s",
+                           m, rst_fall_time, rst_rise_time, release_low, release_high, describe(seen)));
+          watch_state = 0;
+        end
+      end
+      default: ;
+    endcase
+  endfunction
+
+  // The clk ports change only at a rising clk edge.
+  always @(dac_valid or dac_sample or ffe_valid or ffe_sample or scan_out) begin
+    if (check_outputs) begin
+      port_changes++;
+      if ($realtime != clk_rise_time)
+        fail($sformatf("RESET EDGE: a clk port changed at %0t, off the clk edge at %0t: %s", $realtime, clk_rise_time,
+                       $sformatf("dac %b/%h ffe %b/%h scan_out %h", dac_valid, dac_sample, ffe_valid, ffe_sample, scan_out)));
+    end
+  end
 
   // ---------------------------------------------------------------------
   // checker: the model follows LAG cycles behind the ports
@@ -528,6 +652,8 @@ module ec_thp_tb;
   logic [31:0] bus_expected[$];
   longint bus_first[$];
   longint bus_last[$];
+  int bus_waits[$];
+  real bus_taken[$];
 
   function automatic ahb_xfer_t xfer(bit write, logic [11:0] addr, logic [31:0] wdata = 0, logic [2:0] size = 2);
     ahb_xfer_t x;
@@ -571,8 +697,10 @@ module ec_thp_tb;
     hsize = x.size;
   endfunction
 
-  // Runs transfers back to back. Read data goes to bus_rdata, and the clk
-  // cycles of each address phase and response to bus_first and bus_last.
+  // Runs transfers back to back. Read data goes to bus_rdata, the clk
+  // cycles of each address phase and response to bus_first and bus_last,
+  // the wait states of each to bus_waits, and the time of the hclk edge
+  // that takes its address phase to bus_taken.
   task automatic ahb_run(ahb_xfer_t xfers[$], bit sync = 1);
     int address, data;
     int count;
@@ -581,11 +709,15 @@ module ec_thp_tb;
     bus_expected.delete();
     bus_first.delete();
     bus_last.delete();
+    bus_waits.delete();
+    bus_taken.delete();
     for (int n = 0; n < count; n++) begin
       bus_rdata.push_back('0);
       bus_expected.push_back('0);
       bus_first.push_back(0);
       bus_last.push_back(0);
+      bus_waits.push_back(0);
+      bus_taken.push_back(0.0);
     end
     address = 0;
     data = -1;
@@ -595,6 +727,7 @@ module ec_thp_tb;
       else drive_address(idle_xfer());
       hwdata = (data >= 0 && xfers[data].write) ? xfers[data].wdata : $urandom;
       @(negedge hclk);
+      if (!hready && data >= 0) bus_waits[data]++;
       if (hready) begin
         if (data >= 0) begin
           bus_last[data] = clk_cycle;
@@ -609,6 +742,7 @@ module ec_thp_tb;
         if (address < count) begin
           if (xfers[address].sel && xfers[address].trans[1] && hresetn) data = address;
           bus_first[address] = clk_cycle;
+          bus_taken[address] = $realtime + hclk_period / 2.0;
           address++;
         end
       end
@@ -1096,14 +1230,9 @@ module ec_thp_tb;
 
   // rst_n alone for a number of hclk cycles, traffic running
   task automatic pulse_rst_n(int hclk_cycles);
-    longint fall;
     @(posedge clk);
     #0.1;
     rst_n = 0;
-    fall = clk_cycle;
-    bench_ready = 0;
-    observed_count = 0;
-    bench_pairs = 0;
     #(hclk_cycles * hclk_period);
     @(posedge clk);
     #0.1;
@@ -1119,6 +1248,219 @@ module ec_thp_tb;
     if (!bench_ready) fail($sformatf("no DAC pair by cycle %0d after rst_n rose in cycle %0d", clk_cycle, rst_rise_cycle));
     else if (ready_cycle > limit)
       fail($sformatf("clk domain ready in cycle %0d, rst_n rose in cycle %0d", ready_cycle, rst_rise_cycle));
+  endtask
+
+  // rst_n phases come from a generator of their own, so that +seed moves
+  // them without moving the rest of the stimulus
+  int unsigned phase_state = 0;
+
+  function automatic int draw(int range);
+    if (phase_state == 0) phase_state = 32'h9E37_79B9 * 32'(seed) + 32'd1;
+    phase_state ^= phase_state << 13;
+    phase_state ^= phase_state >> 17;
+    phase_state ^= phase_state << 5;
+    return int'(phase_state % 32'(range));
+  endfunction
+
+  // a point in the clk cycle, in ps after the rising edge: a few ps after
+  // the edge, a few ps before the next one, or anywhere between
+  function automatic int reset_phase(int kind);
+    int period_ps;
+    period_ps = int'(clk_period * 1000.0 + 0.5);
+    case (kind % 4)
+      0: return 1 + draw(5);
+      1: return period_ps - 1 - draw(5);
+      default: return 1 + draw(period_ps - 1);
+    endcase
+  endfunction
+
+  // rst_n low for at least low_ns from now; it rises rise_ps after a rising
+  // clk edge, or exactly low_ns after it fell when rise_ps is negative
+  task automatic hold_rst_n(real low_ns, int rise_ps);
+    rst_n = 0;
+    #(low_ns);
+    if (rise_ps >= 0) begin
+      @(posedge clk);
+      #(real'(rise_ps) / 1000.0);
+    end
+    rst_n = 1;
+    rst_rise_cycle = clk_cycle;
+    await_first_pair = 1;
+  endtask
+
+  task automatic rst_n_at_phases(int fall_ps, real low_ns, int rise_ps);
+    @(posedge clk);
+    #(real'(fall_ps) / 1000.0);
+    hold_rst_n(low_ns, rise_ps);
+  endtask
+
+  // rst_n falls and rises at sub-cycle phases of clk while pairs go in at
+  // full rate: in plain traffic, during a configuration transfer and while a
+  // tap read waits. The reset watch judges the clearing edge of each fall.
+  task automatic reset_phases();
+    ahb_xfer_t xs[$];
+    checker_event_t ev;
+    longint write_cycle;
+    real low_ns;
+    int fall_ps, rise_ps, k;
+    bit read_done;
+
+    pause_traffic();
+    set_echo('{30, 200}, '{60, -40});
+    dc_offset = 8;
+    configure(3, 24, 100, 200, 300, 400, 2, 8, 6, 3);
+    err_on = 1;
+    pcs_strobe = 0;
+    adc_strobe = 0;
+    for (int n = 0; n < 12; n++) begin
+      run_traffic(100);
+      fall_ps = reset_phase(n);
+      // every third reset at exactly its minimum length, at the phase it fell
+      low_ns = n % 3 == 0 ? 4.0 * hclk_period : (4.0 + real'(draw(3))) * hclk_period;
+      rise_ps = n % 3 == 0 ? -1 : reset_phase(n / 3 + draw(4));
+      outputs_busy = 1;
+      case (n % 3)
+        0: rst_n_at_phases(fall_ps, low_ns, rise_ps);
+        1: begin
+          // a transfer in flight, landing before the reset or lost in it
+          reg_write(12'h010, 32'(draw(16)));
+          write_cycle = clk_cycle;
+          wait_hclk(draw(5));
+          ev = '{default: '0};
+          ev.cycle = write_cycle - 8;
+          ev.search = 1;
+          ev.landings = 1;
+          ev.optional[0] = 1;
+          ev.low[0] = write_cycle - 8;
+          ev.high[0] = clk_cycle + 6;
+          ev.landing_cfg[0] = regs.cfg;
+          events.push_back(ev);
+          rst_n_at_phases(fall_ps, low_ns, rise_ps);
+        end
+        default: begin
+          // a tap read, falling a few clk cycles into its wait states; it
+          // returns 0 or a value from before the reset, as the model judges
+          k = draw(TAPS + 1);
+          xs = '{xfer(0, 12'(12'h100 + 4 * k))};
+          read_done = 0;
+          fork
+            begin
+              ahb_run(xs);
+              read_done = 1;
+            end
+            begin
+              wait (hreadyout === 1'b0 || read_done);
+              repeat (draw(8)) @(posedge clk);
+              rst_n_at_phases(fall_ps, low_ns, rise_ps);
+            end
+          join
+        end
+      endcase
+      outputs_busy = 0;
+      check_ready_bound();
+    end
+    pause_traffic();
+    $display("NOTE rst_n at clk phases: %0d falls judged at their clearing edge, %0d of them in full traffic, %0d edges of rst_n near a clk edge",
+             resets_judged, resets_busy, resets_near_edge);
+    if (resets_busy < 12) fail($sformatf("only %0d of 12 falls in full traffic were judged at their edge", resets_busy));
+  endtask
+
+  // A TAPk or BW read in the reset: it must end with OKAY (the bus checker)
+  // and 0 within 12 hclk cycles of wait states.
+  task automatic judge_reset_read(logic [11:0] addr, string when, int n);
+    if (bus_rdata[n] !== 32'd0)
+      fail($sformatf("READ IN RESET: %s read of %h (address phase at %0t, rst_n fell at %0t) returned %h, not 0",
+                     when, addr, bus_taken[n], rst_fall_time, bus_rdata[n]));
+    if (bus_waits[n] > 12)
+      fail($sformatf("READ IN RESET: %s read of %h took %0d wait states", when, addr, bus_waits[n]));
+    reset_reads_judged++;
+    if (bus_waits[n] > reset_read_waits) reset_read_waits = bus_waits[n];
+  endtask
+
+  int reset_reads_judged = 0;
+  int reset_read_waits = 0;
+
+  // After the reset, once the clk domain is ready and has adapted again,
+  // TAPk and BW read their live values, which are not 0.
+  task automatic read_after_reset(int k);
+    logic [31:0] value;
+    run_traffic(400);
+    pause_traffic();
+    reg_read(12'(12'h100 + 4 * k), value);
+    if (value == 0) fail($sformatf("TAP%0d read 0 after the reset, with adaptation running", k));
+    reg_read(12'h190, value);
+    if (value == 0) fail("BW read 0 after the reset, with adaptation running");
+  endtask
+
+  // TAPk and BW reads (a) with their address phase while rst_n is low and
+  // (b) interrupted by rst_n falling at most 3.75 ns after their address
+  // phase, each from accumulators away from 0.
+  task automatic reset_reads();
+    ahb_xfer_t xs[$];
+    logic [31:0] value;
+    logic [11:0] addr;
+    int k;
+    bit read_done;
+    real fall_delay;
+
+    pause_traffic();
+    set_echo('{30, 200}, '{60, -40});
+    dc_offset = 8;
+    configure(3, 24, 100, 200, 300, 400, 2, 8, 6, 3);
+    err_on = 1;
+    for (k = 0; k < TAPS; k++) if (tap_delay(regs.cfg, k) == 30) break;
+    read_after_reset(k);
+
+    // (a) reads from the first hclk cycle after rst_n falls until it rises
+    run_traffic(20);
+    fork
+      rst_n_at_phases(reset_phase(draw(4)), 10.0 * hclk_period, reset_phase(draw(4)));
+      begin
+        wait (rst_n === 1'b0);
+        while (rst_n === 1'b0) begin
+          xs = '{xfer(0, 12'(12'h100 + 4 * k)), xfer(0, 12'h190)};
+          ahb_run(xs);
+          foreach (xs[n])
+            if (bus_taken[n] > rst_fall_time && (rst_rise_time < rst_fall_time || bus_taken[n] < rst_rise_time))
+              judge_reset_read(xs[n].addr, "while rst_n is low,", n);
+        end
+      end
+    join
+    check_ready_bound();
+    read_after_reset(k);
+
+    // (b) rst_n falls while the read waits, no later than 3.75 ns after
+    // the hclk edge that took its address phase
+    for (int r = 0; r < 6; r++) begin
+      addr = r % 2 == 0 ? 12'(12'h100 + 4 * k) : 12'h190;
+      xs = '{xfer(0, addr)};
+      fall_delay = r < 2 ? 0.001 * real'(1 + draw(5)) : r < 4 ? 3.75 - 0.001 * real'(1 + draw(5))
+                                                               : 0.001 * real'(1 + draw(3748));
+      run_traffic(20);
+      read_done = 0;
+      fork
+        begin
+          ahb_run(xs);
+          read_done = 1;
+        end
+        begin
+          wait (hreadyout === 1'b0 || read_done);
+          if (!read_done) begin
+            #(fall_delay);
+            hold_rst_n((4.0 + real'(draw(3))) * hclk_period, reset_phase(draw(4)));
+          end else begin
+            fail($sformatf("READ IN RESET: read of %h had no wait state to interrupt", addr));
+          end
+        end
+      join
+      judge_reset_read(addr, "interrupted", 0);
+      check_ready_bound();
+      read_after_reset(k);
+    end
+    pause_traffic();
+    $display("NOTE reads in reset: %0d TAPk and BW reads judged, at most %0d wait states",
+             reset_reads_judged, reset_read_waits);
+    if (reset_reads_judged < 8) fail($sformatf("only %0d reads in reset were judged", reset_reads_judged));
   endtask
 
   task automatic run_resets();
@@ -1227,8 +1569,6 @@ module ec_thp_tb;
     @(posedge clk);
     #0.1;
     rst_n = 0;
-    bench_ready = 0;
-    observed_count = 0;
     hclk_sync();
     hresetn = 0;
     regs.reset();
@@ -1245,6 +1585,10 @@ module ec_thp_tb;
     wait_clk(300);
     pause_traffic();
     read_all_registers();
+
+    // rst_n at sub-cycle phases, then TAPk and BW reads in the reset
+    reset_phases();
+    reset_reads();
   endtask
 
   // precoder against its defining sentence, every tap x previous output x symbol

@@ -103,7 +103,11 @@ module ec_thp_4state_tb;
   end
 
   // The resets leave X after the start, so that rst_n sees a falling edge.
-  // The outputs take the reset at the first edge of their clock after that.
+  // The hclk outputs take the reset at the first hclk edge after that. The
+  // clk outputs take it at the third clk edge: the reset synchroniser's two
+  // flops take rst_n at the first two, and the output registers at the third.
+  localparam int CLK_RESET_EDGES = 3;
+
   initial begin
     #0.2;
     rst_n = 1'b0;
@@ -111,7 +115,7 @@ module ec_thp_4state_tb;
   end
   initial begin
     #0.2;
-    @(posedge clk);
+    repeat (CLK_RESET_EDGES) @(posedge clk);
     #0.1 clk_checked = 1;
   end
   initial begin
