@@ -212,7 +212,12 @@ Floorplan
 ---------
 
 The outline is a 4:3 rectangle, wide, at 46% utilization at the floorplan.
-The figures below are from the first synthesis at full size.
+At RTL freeze 46% gave a die of 20,934 um2, and the die keeps that area
+with its own sides at 4:3: 167.067 x 125.300 um (20,933.5 um2). The core
+starts at the first site and row that lie 2 um inside the die (2.052,
+2.160 um) and holds 449 rows of 3,018 sites, 162.972 x 121.230 um, which
+leaves about 2 um to every die edge. The scan netlist fills 45.96% of it at
+the floorplan.
 
 The precoder sits at the west edge beside its pins, with the head line and
 its products just east of it. The four SRAM copies stand upright in a
@@ -264,7 +269,11 @@ invert. No chain ends on the first stage of a synchroniser.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 826abfd, with ``HEAD_TAPS`` at 12. The first
-routed run on it gave a die of 166.40 x 125.80 um (20,934 um2) at 46%
-starting utilization, which is the outline for the hand-off. A later RTL
-change needs a reason from a report, a review or a failing test.
+The RTL was frozen at commit 826abfd, with ``HEAD_TAPS`` at 12. The first
+routed run on it gave a die of 20,934 um2 at 46% starting utilization,
+which is the outline's area for the hand-off. The die was then reshaped to
+4:3 at that area (see Floorplan), since the top's slot is a 4:3 rectangle.
+One RTL change followed, with the review of S3 as its reason: the reset
+synchroniser takes both edges of ``rst_n`` through plain flops (commit
+626ca6b). A later RTL change needs a reason from a report, a review or a
+failing test.
