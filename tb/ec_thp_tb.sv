@@ -442,14 +442,23 @@ module ec_thp_tb;
     endcase
   endfunction
 
-  // The clk ports change only at a rising clk edge.
-  always @(dac_valid or dac_sample or ffe_valid or ffe_sample or scan_out) begin
+  // The clk ports change only at a rising clk edge. In a netlist the scan
+  // outputs follow the last flop of their chains, and chain 7 is on hclk.
+  real hclk_rise_time = 0.0;
+  always @(posedge hclk) hclk_rise_time = $realtime;
+
+  always @(dac_valid or dac_sample or ffe_valid or ffe_sample or scan_out[6:0]) begin
     if (check_outputs) begin
       port_changes++;
       if ($realtime != clk_rise_time)
         fail($sformatf("RESET EDGE: a clk port changed at %0t, off the clk edge at %0t: %s", $realtime, clk_rise_time,
                        $sformatf("dac %b/%h ffe %b/%h scan_out %h", dac_valid, dac_sample, ffe_valid, ffe_sample, scan_out)));
     end
+  end
+
+  always @(scan_out[7]) begin
+    if (check_outputs && $realtime != hclk_rise_time)
+      fail($sformatf("RESET EDGE: scan_out[7] changed at %0t, off the hclk edge at %0t", $realtime, hclk_rise_time));
   end
 
   // ---------------------------------------------------------------------
