@@ -26,7 +26,11 @@ section allows. ``dac_valid``, ``ffe_valid``, ``dac_sample`` and
 ``ffe_sample`` must be 0 from the clearing edge, with both valids still
 high in the cycle before it when pairs go in at full rate, and must stay 0
 until the clk domain has left the reset. A monitor fails any change of a
-clk port off a rising clk edge. A TAPk or BW read that meets ``rst_n`` must
+clk port off a rising clk edge, and of ``scan_out[7]`` off a rising hclk
+edge. In the RTL ``scan_out`` is 0, but in the final netlist each bit
+follows the last flop of its chain, and chain 7 shifts on hclk. The first
+form of the monitor also watched ``scan_out[7]`` against clk, and gate-level
+simulation of the final netlist failed every run on it. A TAPk or BW read that meets ``rst_n`` must
 end with OKAY within 12 wait states, and return 0 where the Resets section
 says so. Each of these checks was seen to fail on a broken copy of the RTL
 (the synchroniser's asynchronous clear put back, a third synchroniser
@@ -134,11 +138,21 @@ scripts/check_slvt.tcl           SLVT share of the standard cells, at most 28%
 scripts/check_clock.tcl          clk insertion delay at most 350 ps and skew at
                                  most 80 ps, one corner a session
 scripts/check_layers.tcl         no signal above M7
-scripts/check_floorplan.tcl      utilization, keep-outs, pin sides, macro band
-                                 and orientation, layer settings
+scripts/check_floorplan.tcl      utilization 46% within 0.5, the die 4:3 within
+                                 a site width and a row height, keep-outs, pin
+                                 sides, macro band and orientation, layer
+                                 settings
+scripts/check_views.sh           the hand-off views against each other and the
+                                 routed block: pins, die size, and the port
+                                 timing of each model in a wrapper
 ================================ ===============================================
 
-Each was seen to fail once on a bad input. Two of them have limits of
+Each has a bad design input in tests/cases (a cut chain, a lost reset, a
+detour on M8, cells swapped to SLVT, a slow clock leaf, a die made taller,
+a renamed pin in a timing model), and signoff/ec_thp.toml lists each as a
+``[[fault]]``, so every sign-off run plants it in a copy and shows that the
+check fails on it. The scan chain fault runs only at a release, because a
+shift takes about two minutes. Two of them have limits of
 their own. Icarus 13 can't read some of the RTL's packed-array assignments,
 so the four-state simulation runs a Yosys elaboration of the RTL (no
 optimisation). A multiplexer with an unknown select gives X there where the
