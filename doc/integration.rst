@@ -5,7 +5,8 @@ ec_thp integration notes
 the PHY places four copies, one per port. This page is for the owner of the
 top level. The ports and registers are specified in the ec_thp interface,
 and the floorplan and clocking in the ec_thp plan. Every figure here comes
-from the closing run, recorded in runs/signoff_closing.rst.
+from the closing run at commit 62e0ff3, recorded in
+runs/signoff_closing.rst.
 
 Outline and placement
 ---------------------

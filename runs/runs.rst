@@ -15,6 +15,8 @@ route, first pass             GDS, sign-off    +154     0         +10 (2)   0   
 clean checkout, make signoff  GDS, sign-off    +103     0         -1.8 (3)  0          0     7,428      signoff_clean.rst
 SRAM clock buffers, margins   GDS, sign-off    +117     0         -19 (4)   0          0     7,638      signoff_eco.rst
 same, after the routed ECO    GDS, sign-off    +119     0         +18 (5)   0          0     7,639      signoff_eco.rst
+4:3 die, reset synchroniser   GDS, sign-off    +107     0         +16.7 (6) 0          0     7,632      signoff_closing.rst
+closing run, fresh clone      GDS, release     +107     0         +16.7 (7) 0          0     7,632      signoff_closing.rst
 ============================= ================ ======== ========= ========= ========== ===== ========== =========================
 
 (1) Ideal clocks, before the tree and hold repair: SRAM read-address pins
@@ -29,3 +31,11 @@ five clock pins over it at TT in the same run.
 (4) func at SS, ``scan_in[5]`` into the first flop of its chain.
 
 (5) func at FF. Every sign-off check passes in this run.
+
+(6) func at SS, ``scan_in[5]`` into the scan input of a window tap
+accumulator. Gate-level simulation of the final netlist failed in this run
+on a bench monitor that watched ``scan_out[7]`` against clk.
+
+(7) The same layout as the row above, rebuilt from a fresh clone at the
+release commit. Every sign-off check passes, and so does the release run.
+

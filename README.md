@@ -16,50 +16,65 @@ against the north and south edges of a central band, and the hatched
 strips are the soft blockages over their channels. Flops are orange,
 logic blue and buffers green.
 
-`make signoff` from a clean checkout builds the design to GDS, mends
-the last slew and hold misses by an ECO on the routed database, runs the
-project's own checks, writes the hand-off views and runs
-`signoff run signoff/ec_thp.toml` in `func` and `shift` at SS, TT and FF.
-The design is signed off: on the layout of that run `signoff run` ends in
-SIGNOFF PASS, with 27 checks passed, `signoff/pending` empty and
-runs/signoff.csv written from it (runs/signoff_eco.rst). That run did not
-compare the locked limits, because its build folder had none next to it;
-CI compares them on every run.
+Release 1.0 is commit 62e0ff3 (tag `v1.0`). From a fresh clone of
+that commit, beside the locked limits, `make signoff` built the design to
+GDS, passed the project's own checks and the views check, and ended in
+SIGNOFF PASS with the locked limits compared and `signoff/pending` empty.
+`signoff run signoff/ec_thp.toml --release` on the same layout then passed
+too (runs/signoff_closing.rst).
 
-The RTL is frozen at commit 826abfd. The outline that 46% starting
-utilization gives is 166.40 x 125.80 um (die_area_um2 20,934), from the
-first routed run. A later RTL change needs a reason from a report, a review
-or a failing test.
+The RTL was frozen at commit 826abfd. One change followed, with a review
+as its reason: the reset synchroniser takes both edges of `rst_n` through
+plain flops (commit 626ca6b). The outline is the frozen area at 4:3,
+167.067 x 125.300 um (20,933.5 um2), at 46% starting utilization.
 
 ## Targets
 
-| target | limit | measured | run |
-|---|---|---|---|
-| clk setup at SS 0.63 V 100 C, 5% OCV | 0 ps slack at 1.25 ns | +119 ps (func) | runs/signoff_eco.rst |
-| hold at SS, TT and FF | 0 ps | +32, +27, +18 ps (func and shift); removal +34 ps at FF (shift) | runs/signoff_eco.rst |
-| throughput, transmit and receive | 2.0 a cycle each | 2.0 and 2.0 | bench, `+test=workload` |
-| port budgets (PCS, ADC, error, DAC, FFE, AHB) | as the specification | met (sign-off slack, port skew 21 ps) | runs/signoff_eco.rst |
-| clk insertion delay | at most 350 ps | 318 ps SS, 201 ps FF | runs/signoff_eco.rst |
-| clk skew | at most 80 ps | 44 ps SS, 31 ps FF | runs/signoff_eco.rst |
-| slew, data and clock pins | 320 ps, 60 ps at TT | met | runs/signoff_eco.rst |
-| SLVT share of cells | at most 28% | 17.0% | runs/signoff_eco.rst |
-| signal layers | M1 to M7 | M2 to M7, nothing on M8 or M9 | runs/signoff_eco.rst |
-| static IR drop per rail, SRAMs at 1.5 mW | at most 3% | 2.56% | runs/signoff_eco.rst |
-| utilization at the floorplan | 46% | 46% (48.8% after routing) | runs/place_first.rst |
-| cells | about 50,000 (ceiling 100,000) | 61,777 placed, 52,673 logic cells | runs/signoff_eco.rst |
-| DRC and LVS | no error beyond a stock block's | pass | runs/signoff_eco.rst |
+| target | limit | measured |
+|---|---|---|
+| clk setup at SS 0.63 V 100 C, 5% OCV | 0 ps slack at 1.25 ns | +107 ps (func) |
+| hold at SS, TT and FF | 0 ps | +16.7, +20.1, +17.4 ps (func and shift) |
+| throughput, transmit and receive | 2.0 a cycle each | 2.0 and 2.0 (bench, `+test=workload`) |
+| port budgets (PCS, ADC, error, DAC, FFE, AHB) | as the specification | met (sign-off slack, port skew 23 ps) |
+| clk insertion delay | at most 350 ps | 333 ps SS, 214 ps FF |
+| clk skew | at most 80 ps | 57 ps SS, 42 ps FF |
+| slew, data and clock pins | 320 ps, 60 ps at TT | met (clock pins 22 ps) |
+| SLVT share of cells | at most 28% | 17.4% |
+| signal layers | M1 to M7 | M2 to M7, nothing on M8 or M9 |
+| static IR drop per rail, SRAMs at 1.5 mW | at most 3% | 2.61% |
+| outline | 4:3, at most 20,935 um2 | 167.067 x 125.300 um, 20,933.5 um2 |
+| utilization at the floorplan | 46% | 45.96% (48.6% after routing) |
+| cells | about 50,000 (ceiling 100,000) | 61,783 placed, 52,592 logic cells |
+| DRC and LVS | no error beyond a stock block's | pass |
 
-The figures come from the flow of commit 1f9837c on the RTL of commit
-826abfd. Paths through an SRAM rest on its typical-only Liberty view,
-derated at SS and FF, and are estimates. The design has one level, so flat
+Every figure comes from the closing run at commit 62e0ff3
+(runs/signoff_closing.rst). Paths through an SRAM rest on its typical-only
+Liberty view, derated at SS and FF, and are estimates, and so is the power
+of 67.6 mW on the sustained workload. The design has one level, so flat
 timing across a hierarchy does not apply.
+
+## Status
+
+Closed: every target above, in one signed-off run from a fresh clone on
+the frozen outline; the review cases S3 and S4 (doc/design_review.rst);
+the hand-off views, judged by `[[rebuilt]]` and the views check; a planted
+fault for each of the project's own checks.
+
+Open: nothing in `signoff/pending`. Known limits, each written down where
+it applies: the SRAM timing and power are estimates from a typical-only
+view; the timing models are up to 11 ps optimistic for hold and 13 ps off
+at one output (doc/integration.rst); five mutants survive that no port
+shows (doc/verification.rst); there is no at-speed capture mode.
 
 ## Hand-off
 
 `make views` writes the views for the top level into `build/flow/views`:
 GDS, LEF, SS and FF timing models, the scan-inserted netlist, SPEF and the
-SDC of each mode. doc/integration.rst tells how the block is placed,
-powered, clocked and tested.
+SDC of each mode, and checks them against each other and the routed block
+(`make check-views`). The LEF and both timing models are also committed in
+`views/`, and sign-off compares them with the ones it builds.
+doc/integration.rst tells how the block is placed, powered, clocked and
+tested.
 
 ## Repository
 
@@ -87,7 +102,7 @@ the flow through global placement with its checks, `signoff run --early`
 on the placed database, and the floorplan check. `make signoff` builds the
 whole flow to GDS with the routed ECO, runs the project's own checks (clock
 insertion and skew, signal layers, SLVT share, scan shift and the
-four-state reset simulation), writes the views and runs
-`signoff run signoff/ec_thp.toml`. It takes about an hour and three
-quarters on 8 threads and runs outside CI. doc/verification.rst lists the bench runs
+four-state reset simulation), writes and checks the views and runs
+`signoff run signoff/ec_thp.toml`. It takes about an hour and a half on 8 threads
+and runs outside CI. doc/verification.rst lists the bench runs
 and the limits of the checks.
