@@ -30,7 +30,8 @@ clk port off a rising clk edge, and of ``scan_out[7]`` off a rising hclk
 edge. In the RTL ``scan_out`` is 0, but in the final netlist each bit
 follows the last flop of its chain, and chain 7 shifts on hclk. The first
 form of the monitor also watched ``scan_out[7]`` against clk, and gate-level
-simulation of the final netlist failed every run on it. A TAPk or BW read that meets ``rst_n`` must
+simulation of the final netlist failed every run on it. The hclk form
+fails on an RTL copy whose ``scan_out[7]`` toggles on clk. A TAPk or BW read that meets ``rst_n`` must
 end with OKAY within 12 wait states, and return 0 where the Resets section
 says so. Each of these checks was seen to fail on a broken copy of the RTL
 (the synchroniser's asynchronous clear put back, a third synchroniser
