@@ -41,6 +41,10 @@ run() {
         tail -n 5 "$log"
         echo "FAIL views: the $1 step${2:+ at the $2 corner} stopped with exit code $code"
     fi
+    if [ $code -eq 0 ] && ! grep -qE '^(PASS views:|views: block timed)' "$log"; then
+        echo "FAIL views: the $1 step${2:+ at the $2 corner} ended without its verdict"
+        code=1
+    fi
     [ $code -eq 0 ] || status=1
     return $code
 }

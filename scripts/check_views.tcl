@@ -175,26 +175,34 @@ foreach lib $::env($lib_variable) {
   read_liberty $lib
 }
 
-# Worst slack of the paths from each input or to each output at one side
-# (max or min), and the latest arrival at each output. Both clocks rise at
-# 0, so the arrival is the delay from the launching edge. Clock ports take
-# no part, and a port with no path gets empty figures.
+# Figures of every port arc in ps, keyed by port and data edge: the worst
+# setup (max) or hold (min) slack from each input, and the latest (max) or
+# earliest (min) arrival at each output. Both clocks rise at 0, so the
+# arrival is the delay from the launching edge. Clock ports take no part.
 proc port_timing {side} {
   set figures {}
-  foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
-    set from [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
-    set slacks [lmap end [find_timing_paths $from $port -path_delay $side] {
-      sta::time_sta_ui [$end slack]
-    }]
-    set arrivals {}
-    if {$from eq "-to"} {
-      set arrivals [lmap end [find_timing_paths -to $port -path_delay max] {
+  foreach port [all_inputs -no_clocks] {
+    foreach rf {rise fall} {
+      set slacks {}
+      foreach end [find_timing_paths -${rf}_from $port -path_delay $side] {
+        if {[$end is_check] || [$end is_path_delay]} {
+          lappend slacks [sta::time_sta_ui [$end slack]]
+        }
+      }
+      if {[llength $slacks]} {
+        dict set figures [list [get_full_name $port] $rf] [tcl::mathfunc::min {*}$slacks]
+      }
+    }
+  }
+  foreach port [all_outputs] {
+    foreach rf {rise fall} {
+      set arrivals [lmap end [find_timing_paths -${rf}_to $port -path_delay $side] {
         sta::time_sta_ui [$end data_arrival_time]
       }]
+      if {[llength $arrivals]} {
+        dict set figures [list [get_full_name $port] $rf] [tcl::mathfunc::$side {*}$arrivals]
+      }
     }
-    dict set figures [get_full_name $port] [list \
-      [expr {[llength $slacks] ? [tcl::mathfunc::min {*}$slacks] : ""}] \
-      [expr {[llength $arrivals] ? [tcl::mathfunc::max {*}$arrivals] : ""}]]
   }
   return $figures
 }
@@ -295,6 +303,8 @@ foreach line [split $text \n] {
       }
       lappend kept "set_${direction}_delay [expr {$delay + $shift}] -clock \[get_clocks {$clock}\] -$delay_side$options $ports"
     }
+  } elseif {[regexp {^set_(input|output)_delay } $line]} {
+    fail "a port delay of ec_thp_func.sdc is not in the expected form: $line"
   } elseif {[regexp {get_pins|get_cells|^current_design} $line]} {
     incr dropped
   } else {
@@ -308,67 +318,75 @@ read_sdc $work/wrapper_$corner.sdc
 puts "views: wrapper of $model_name.lib takes the func SDC of the views without $dropped lines on inner pins and cells"
 set model [port_timing $side]
 
-# model against block, port by port
-# The model keeps one clk-to-output figure for each output, the latest, so
-# it is compared with the block's latest arrival at both corners. Its load
-# tables are interpolated and the wrapper derates each arc whole. An output
-# whose last wire is long also loses the wire's resistive shielding in the
-# tables: dac_sample[6], with 38 ps of wire after its port buffer at FF,
-# came out 13 ps (4.2%) early in the model. So 5% of the block's figure
-# (10 ps at the least) is allowed.
-set tolerance_share 0.05
-set tolerance_floor 10.0
-set rows {}
-foreach name [lsort -dictionary [dict keys $block]] {
-  lassign [dict get $block $name] block_slack block_arrival
-  if {![dict exists $model $name]} {
-    miss "$name is a port of the block but not of $model_name.lib"
+# model against block, arc by arc
+# A top closed against these models keeps only the sign-off clock
+# uncertainty, of which hold has 10 ps. So a model may be optimistic by at
+# most half of that on any arc. A model more than 20 ps pessimistic also
+# fails, since the top would then repair paths that meet in the block.
+set tolerance 5.0
+set pessimism_bound 20.0
+if {![dict size $block]} {
+  fail "no port figures of the block at the $corner corner"
+}
+if {![dict size $model]} {
+  fail "no port figures with $model_name.lib at the $corner corner"
+}
+set outputs [lmap port [all_outputs] {get_full_name $port}]
+set worst {}
+foreach key [lsort -dictionary -index 0 [lsort -index 1 [dict keys $block]]] {
+  lassign $key name rf
+  set output [expr {$name in $outputs}]
+  set arc [expr {$output ? "clk-to-output $rf $side" : "$check $rf"}]
+  set block_figure [dict get $block $key]
+  if {![dict exists $model $key]} {
+    miss [format "%s %s at the %s corner: block %.1f ps, no arc in %s.lib" $name $arc $corner $block_figure $model_name]
     continue
   }
-  lassign [dict get $model $name] model_slack model_arrival
-  if {$block_slack ne "" && $model_slack eq ""} {
-    miss "$name has a $check path in the block ([format %.1f $block_slack] ps) and no arc in $model_name.lib"
-  } elseif {$block_slack eq "" && $model_slack ne ""} {
-    miss "$name has a $check arc in $model_name.lib ([format %.1f $model_slack] ps) and no path in the block"
-  } elseif {$block_slack ne "" && ($block_slack < 0) != ($model_slack < 0)} {
-    miss [format "%s %s slack is %.1f ps in the block and %.1f ps with %s.lib" $name $check $block_slack $model_slack $model_name]
+  set model_figure [dict get $model $key]
+  # how much better the model is for the top than the block
+  if {!$output} {
+    set optimism [expr {$model_figure - $block_figure}]
+  } elseif {$side eq "max"} {
+    set optimism [expr {$block_figure - $model_figure}]
+  } else {
+    set optimism [expr {$model_figure - $block_figure}]
   }
-  if {$block_arrival ne "" && $model_arrival ne ""} {
-    set tolerance [expr {max($tolerance_floor, $tolerance_share * $block_arrival)}]
-    if {abs($model_arrival - $block_arrival) > $tolerance} {
-      miss [format "%s clk-to-output is %.1f ps in the block and %.1f ps with %s.lib, %.1f ps allowed" \
-        $name $block_arrival $model_arrival $model_name $tolerance]
-    }
+  set line [format "%s %s at the %s corner: block %.1f ps, %s.lib %.1f ps" \
+    $name $arc $corner $block_figure $model_name $model_figure]
+  if {$optimism > $tolerance} {
+    miss [format "%s, %.1f ps optimistic (%.0f ps allowed)" $line $optimism $tolerance]
+  } elseif {-$optimism > $pessimism_bound} {
+    miss [format "%s, %.1f ps pessimistic (%.0f ps allowed)" $line [expr {-$optimism}] $pessimism_bound]
+  } elseif {-$optimism > $tolerance} {
+    puts [format "views: %s, %.1f ps pessimistic" $line [expr {-$optimism}]]
   }
-  dict lappend rows [regsub {\[\d+\]$} $name ""] [list $block_slack $model_slack $block_arrival $model_arrival]
+  set kind [expr {$output ? "clk-to-output" : $check}]
+  if {![dict exists $worst $kind]} {
+    dict set worst $kind [list $optimism $key $optimism $key 0]
+  }
+  lassign [dict get $worst $kind] most most_key least least_key count
+  if {$optimism > $most} {
+    lassign [list $optimism $key] most most_key
+  }
+  if {$optimism < $least} {
+    lassign [list $optimism $key] least least_key
+  }
+  dict set worst $kind [list $most $most_key $least $least_key [incr count]]
 }
-foreach name [lsort -dictionary [dict keys $model]] {
-  if {![dict exists $block $name]} {
-    miss "$name is a port of $model_name.lib but not of the block"
+foreach key [dict keys $model] {
+  if {![dict exists $block $key]} {
+    miss [format "%s %s %s at the %s corner: %s.lib %.1f ps, no path in the block" \
+      [lindex $key 0] $check [lindex $key 1] $corner $model_name [dict get $model $key]]
   }
 }
 
-# one row a port: the worst slack of its bits, and the bit whose clk-to-output differs most
-proc lowest {values} {
-  set values [lsearch -all -inline -not $values ""]
-  expr {[llength $values] ? [format %.1f [tcl::mathfunc::min {*}$values]] : "-"}
-}
-puts "views: $check slack and clk-to-output at the $corner corner (ps), block against $model_name.lib"
-puts [format "views:   %-12s %9s %9s %9s %9s" port block model block model]
-dict for {port bits} $rows {
-  set arrivals {- -}
-  set largest -1
-  foreach bit $bits {
-    lassign $bit - - block_arrival model_arrival
-    if {$block_arrival ne "" && $model_arrival ne "" && abs($model_arrival - $block_arrival) > $largest} {
-      set largest [expr {abs($model_arrival - $block_arrival)}]
-      set arrivals [list [format %.1f $block_arrival] [format %.1f $model_arrival]]
-    }
-  }
-  puts [format "views:   %-12s %9s %9s %9s %9s" $port \
-    [lowest [lmap bit $bits {lindex $bit 0}]] [lowest [lmap bit $bits {lindex $bit 1}]] {*}$arrivals]
+# range of each kind, negative where the model is pessimistic
+dict for {kind figures} $worst {
+  lassign $figures most most_key least least_key count
+  puts [format "views: %d %s arcs at the %s corner, model optimistic by %.1f ps (%s) to %.1f ps (%s)" \
+    $count $kind $corner $least [join $least_key] $most [join $most_key]]
 }
 if {$misses} {
   exit 1
 }
-puts "PASS views: $model_name.lib agrees with the block on the sign of $check slack at every port, and on clk-to-output within [expr {round($tolerance_share * 100)}]% or [format %.0f $tolerance_floor] ps"
+puts "PASS views: every arc of $model_name.lib is within $tolerance ps of the block on the optimistic side and $pessimism_bound ps on the pessimistic side"
