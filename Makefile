@@ -76,8 +76,8 @@ $(eval $(call stage,final,eco,$(FINAL_INPUTS),$(ORFS) do-finish do-gds,$(RESULTS
 flow: final check-floorplan
 
 # the project's checks on the final layout
-.PHONY: check-final check-clock check-layers check-slvt check-scan check-4state
-check-final: check-clock check-layers check-slvt check-scan check-4state
+.PHONY: check-final check-clock check-layers check-slvt check-hold-buffers check-scan check-4state
+check-final: check-clock check-layers check-slvt check-hold-buffers check-scan check-4state
 
 check-clock: final
 	$(ORFS) vars >/dev/null
@@ -91,6 +91,9 @@ check-layers: final
 
 check-slvt: final
 	ODB=$(RESULTS)/6_final.odb openroad -exit -no_init -no_splash scripts/check_slvt.tcl
+
+check-hold-buffers: final
+	ODB=$(RESULTS)/6_final.odb openroad -exit -no_init -no_splash scripts/check_hold_buffers.tcl
 
 check-scan: final
 	scripts/scan_shift.sh $(RESULTS)/6_final.v
@@ -142,6 +145,12 @@ check-views: | $(VIEW_FILES)
 .PHONY: signoff
 signoff: flow check-final views check-views
 	signoff run signoff/ec_thp.toml -j $(FLOW_THREADS) --out $(FLOW_WORK)/signoff
+
+# power by group, hold buffers by endpoint and hold correlation, read from a
+# finished sign-off run
+.PHONY: measure
+measure:
+	BUILD=$(FLOW_WORK) OUT=$(FLOW_WORK)/measure THREADS=4 scripts/measure/run.sh
 
 # floorplan and pin targets on the placed design
 .PHONY: check-floorplan

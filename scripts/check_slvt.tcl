@@ -1,11 +1,16 @@
 # SLVT share of the standard cells on one database
-# openroad -exit -no_init scripts/check_slvt.tcl, with ODB set (SLVT_MAX_PCT overrides 28)
+# openroad -exit -no_init scripts/check_slvt.tcl, with ODB set (SLVT_MAX_PCT overrides 10)
 
 if {![info exists ::env(ODB)] || ![file exists $::env(ODB)]} {
   puts "FAIL slvt: no database (set ODB)"
   exit 1
 }
-set limit 28.0
+# Release 1.1 holds SLVT to 10% of the cells, well inside the 28% of the
+# specification, and a miss of its own target may stand in signoff/pending
+# under slvt_share. The specification's 28% stays a hard limit.
+source [file join [file dirname [info script]] pending.tcl]
+set limit 10.0
+set spec_limit 28.0
 if {[info exists ::env(SLVT_MAX_PCT)]} {
   set limit $::env(SLVT_MAX_PCT)
 }
@@ -52,8 +57,8 @@ if {$total == 0} {
 }
 
 set share [expr {100.0 * [dict get $counts SL] / $total}]
-if {$share > $limit} {
-  puts [format "FAIL slvt: SLVT share %.2f%%, limit %s%%" $share $limit]
+if {$share > $spec_limit} {
+  puts [format "FAIL slvt: SLVT share %.2f%%, over the specification's %s%%" $share $spec_limit]
   exit 1
 }
-puts [format "PASS slvt: SLVT share %.2f%%, limit %s%%" $share $limit]
+target_verdict slvt slvt_share [expr {$share <= $limit}] [format "SLVT share %.2f%%, limit %s%%" $share $limit]

@@ -71,6 +71,19 @@ what = "unread_input"
 names = ["htrans[0]"]
 reason = "a transfer is taken on htrans[1] alone, which tells NONSEQ and SEQ from IDLE and BUSY"
 
+# release 1.1 recovery targets, the release's own and not the specification's
+[[goal]]
+figure = "cell_area_um2"
+max = 7300
+
+[[goal]]
+figure = "power_mw"
+max = 66.0
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.006
+
 # hand-off views, committed from the signed-off layout
 [[rebuilt]]
 committed = "views/ec_thp.lef"
@@ -139,6 +152,24 @@ needs = [
 ]
 
 [[fault]]
+name = "hold_buffers_over"
+build = "ODB=build/flow/results/asap7/ec_thp/base/6_final.odb openroad -exit -no_init -no_splash tests/cases/hold_buffers_over.tcl"
+command = "make check-hold-buffers"
+says = "FAIL hold buffers: 2600 hold buffers"
+needs = [
+  "build/flow/results/asap7/ec_thp/base/1_2_yosys.v",
+  "build/flow/results/asap7/ec_thp/base/1_synth.odb",
+  "build/flow/results/asap7/ec_thp/base/2_floorplan.odb",
+  "build/flow/results/asap7/ec_thp/base/3_3_place_gp.odb",
+  "build/flow/results/asap7/ec_thp/base/4_cts.odb",
+  "build/flow/results/asap7/ec_thp/base/5_1_grt.odb",
+  "build/flow/results/asap7/ec_thp/base/5_3_fillcell.odb",
+  "build/flow/results/asap7/ec_thp/base/5_route.odb",
+  "build/flow/results/asap7/ec_thp/base/6_final.gds",
+  "build/flow/results/asap7/ec_thp/base/6_final.odb",
+]
+
+[[fault]]
 name = "scan_cut_si"
 build = "sed -i -f tests/cases/scan_cut_si.sed build/flow/results/asap7/ec_thp/base/6_final.v"
 command = "make check-scan"
@@ -180,6 +211,18 @@ name = "views_renamed_pin"
 build = "sed -i -f tests/cases/views_renamed_pin.sed build/flow/views/ec_thp_ss.lib"
 command = "make check-views"
 says = "FAIL views: hreadyout is a pin of the LEF but not of the SS Liberty"
+needs = [
+  "build/flow/results/asap7/ec_thp/base/6_final.odb",
+  "build/flow/results/asap7/ec_thp/base/6_final.spef",
+  "build/flow/views/ec_thp.gds",
+  "build/flow/views/ec_thp.v",
+]
+
+[[fault]]
+name = "views_optimistic_setup"
+build = "LIB=build/flow/views/ec_thp_ss.lib openroad -exit -no_init -no_splash tests/cases/views_optimistic_setup.tcl"
+command = "make check-views"
+says = "FAIL views: pcs_sym[0] setup rise at the slow corner"
 needs = [
   "build/flow/results/asap7/ec_thp/base/6_final.odb",
   "build/flow/results/asap7/ec_thp/base/6_final.spef",
