@@ -58,9 +58,8 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/place_checks.tcl
 
 # repair
 # Routed wires came out slower than the estimates that repair works from:
-# 346 ps of slew at FF for a limit of 320 on one broadcast net, and 1.8 ps
-# of hold missed at an SRAM address pin with 15 ps asked for. Repair aims
-# 15% below the slew limit and 25 ps above hold.
+# 346 ps of slew at FF for a limit of 320 on one broadcast net. Repair aims
+# 15% below the slew limit.
 export SLEW_MARGIN = 15
 
 # routing layers
@@ -78,7 +77,13 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 25
+
+# Hold is repaired to 10 ps before routing, and the routed ECO, which reads
+# hold exactly as sign-off does, mends what routing takes below 10 ps. At
+# global routing the flow read hold a mean 3 to 4 ps more optimistically
+# than sign-off, with a tail to 29 ps, so a margin that covered the tail
+# cost 6,147 hold buffers. The derivation is in the plan.
+export HOLD_SLACK_MARGIN = 10
 
 # routing
 # Antennas are repaired in our own hook, with a ratio margin.

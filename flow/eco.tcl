@@ -1,9 +1,10 @@
 # ECO on the routed block
 # openroad -exit -no_init flow/eco.tcl, with the flow variables in the
 # environment, twice: ECO_PHASE=extract writes the parasitics of
-# 5_3_fillcell.odb to eco.spef, and ECO_PHASE=repair mends slew and hold
-# against them at both corners, routes what changed and writes 5_route.odb.
-# With nothing to repair, the database passes unchanged.
+# 5_3_fillcell.odb to eco.spef, and ECO_PHASE=repair changes SLVT cells to
+# LVT where setup allows, mends slew and hold against them at both corners,
+# routes what changed and writes 5_route.odb. With no slew or hold to mend,
+# no wire changes.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
@@ -37,6 +38,83 @@ proc report_state {label} {
   puts [format "eco %s: setup %.1f ps, hold %.1f ps, %d slew misses" \
     $label [slack_ps max] [slack_ps min] $slew_misses]
   return $slew_misses
+}
+
+# threshold-voltage recovery
+# Repair before routing works from estimated wires, which read setup slower
+# than the extracted block, and it leaves SLVT cells on paths with plenty of
+# slack. Every SLVT cell whose paths keep at least the floor at SS becomes
+# the LVT cell of the same footprint, so no wire changes. Cells go over in
+# rounds from the most slack down, and a swapped cell on any path left under
+# the floor goes back.
+set setup_floor 30
+proc output_slack {cell} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects $cell -filter "direction==output"] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "INF" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+set setup_before [slack_ps max]
+set candidates {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE" && [regexp {^(.*)_ASAP7_75t_SL$} [$master getName] -> base]} {
+    set lvt [get_lib_cells -quiet */${base}_ASAP7_75t_L]
+    if {[llength $lvt]} {
+      set cell [get_cells [$inst getName]]
+      lappend candidates [list $cell [lindex $lvt 0] [lindex [get_lib_cells */[$master getName]] 0]]
+    }
+  }
+}
+
+# Cells are keyed by their STA names, which differ from the database's in
+# the escapes of bus brackets.
+set swapped [dict create]
+foreach threshold {400 250 180 140 110 90 75 60 50 40} {
+  set count 0
+  foreach candidate $candidates {
+    lassign $candidate cell lvt slvt
+    set name [get_full_name $cell]
+    if {![dict exists $swapped $name] && [output_slack $cell] > $threshold} {
+      replace_cell $cell $lvt
+      dict set swapped $name [list $cell $slvt]
+      incr count
+    }
+  }
+  set restored 0
+  while 1 {
+    set found 0
+    foreach path [find_timing_paths -path_delay max -slack_max $setup_floor -group_path_count 2000 -endpoint_path_count 1] {
+      foreach point [get_property $path points] {
+        set cell [get_cells -quiet -of_objects [get_property $point pin]]
+        if {$cell ne "" && [dict exists $swapped [get_full_name $cell]]} {
+          replace_cell $cell [lindex [dict get $swapped [get_full_name $cell]] 1]
+          dict unset swapped [get_full_name $cell]
+          incr found
+        }
+      }
+    }
+    incr restored $found
+    if {!$found} {
+      break
+    }
+  }
+  utl::info FLW 237 [format "Vt recovery over %d ps: %d SLVT cells to LVT, %d back, %d in all" \
+    $threshold $count $restored [dict size $swapped]]
+}
+# The worst slack is read only after a full update of the delays, since
+# after many swaps back and forth the incremental figure was stale.
+sta::delays_invalid
+set setup_after [slack_ps max]
+utl::info FLW 238 [format "%d of %d SLVT cells now LVT, setup %.1f ps before and %.1f ps after" \
+  [dict size $swapped] [llength $candidates] $setup_before $setup_after]
+if {$setup_after < min($setup_before, $setup_floor)} {
+  utl::error FLW 239 "Vt recovery left setup at [format %.1f $setup_after] ps"
 }
 
 # The ECO acts on any slew miss, or on hold under 10 ps at either corner,
@@ -117,7 +195,7 @@ foreach name $endpoints {
       utl::warn FLW 235 "[get_full_name $pin] has too little setup slack for a hold buffer"
       break
     }
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] \
+    insert_buffer -buffer_cell HB2xp67_ASAP7_75t_R -load_pins [list $pin] \
       -buffer_name eco_hold_buffer_$index -net_name eco_hold_net_$index
     incr added
     incr index
