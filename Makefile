@@ -81,10 +81,10 @@ check-final: check-clock check-layers check-slvt check-hold-buffers check-scan c
 
 check-clock: final
 	$(ORFS) vars >/dev/null
-	. $(OBJECTS)/vars.sh && for corner in slow fast; do \
+	. $(OBJECTS)/vars.sh && status=0 && for corner in slow fast typical; do \
 		ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef CORNER=$$corner \
-		openroad -exit -no_init -no_splash -threads $(FLOW_THREADS) scripts/check_clock.tcl || exit 1; \
-	done
+		openroad -exit -no_init -no_splash -threads $(FLOW_THREADS) scripts/check_clock.tcl || status=1; \
+	done; exit $$status
 
 check-layers: final
 	ODB=$(RESULTS)/6_final.odb openroad -exit -no_init -no_splash scripts/check_layers.tcl

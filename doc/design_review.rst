@@ -87,3 +87,197 @@ T3   ``scan_out`` follows the last flop of its low      the port table says what
      table said it was 0
 ==== ========================================= ======== ============================================ ==========================
 
+SRAM clock gates of release 1.1
+-------------------------------
+
+Release 1.1 clocks each SRAM port through a clock gate of its own, enabled
+by the port's enable, because the SRAM's Liberty view charges every clock
+edge whether the port is used or not. We reviewed the RTL against the
+locked macro model and timed a trial layout with the change at global
+routing, at SS and FF (TT for slew), against the 1.0 layout read the same
+way at the same stage. All layout figures are estimates from global-route
+parasitics, and 1.0 read its latest SRAM clock pin 52.6 ps later there at
+SS than at sign-off.
+
+==== ========================================= ======== ============================================ ==========================
+id   failing case                              severity fix or finding                               covered by
+==== ========================================= ======== ============================================ ==========================
+U1   can any bench run tell gated SRAM clocks  none     No. A copy of the RTL with a second macro    every bench run,
+     from the 1.0 wiring, with the locked               beside each SRAM, clocked straight from clk, ``workload`` to
+     macro model                                        matched ``read_data`` in every clk cycle of  ``resets``, beside the 1.0
+                                                        all twelve runs (4.16 million SRAM cycles, 0 wiring
+                                                        mismatches), and every run ends in BENCH
+                                                        PASS. The ports see the same values in every
+                                                        cycle. In the workload run each read port is
+                                                        clocked on 4,000 of 5,852 edges and each
+                                                        write port on 2,000.
+U2   a read in the cycle of a write to the     none     The gated macro keeps its last word between  every bench run, same-row
+     same row, and the read word held between           reads where the model gave X. The wrapper    count beside the 1.0
+     reads                                              takes the macro output only in the cycle     wiring
+                                                        after a read and shows ``held`` otherwise,
+                                                        so ``read_data`` is unchanged. A read of the
+                                                        row being written stays undefined, and no
+                                                        run makes one (0 cases). The two gates of
+                                                        one SRAM clock its pins within 1 ps of each
+                                                        other at GRT, and the Liberty view has no
+                                                        check between ``rclk`` and ``wclk``.
+U3   power-up with the gate's latch unknown,   none     The latch is open only while clk is low, so  four-state simulation, and
+     an enable that changes while clk is high,          a change in the high phase waits for the     the wrapper run in Icarus
+     and glitches on the gated clocks                   next low phase and the gated clock cannot    (not kept in the
+                                                        glitch. After power-up the latch takes the   repository)
+                                                        enable in the first low phase, and the
+                                                        synchronous resets of ``advance`` and
+                                                        ``write_pending`` hold both enables low from
+                                                        the first clk edge in reset, so the ports
+                                                        take no edge after it. A stray edge before
+                                                        that can only write rows that the pre-reset
+                                                        mask hides (R7). A four-state run of the
+                                                        wrapper against the 1.0 wiring, with X
+                                                        enables for three cycles and enables toggled
+                                                        twice in the high phase of 100,000 of
+                                                        200,000 cycles, gave 0 mismatches and no
+                                                        gated edge outside the high phase of clk.
+U4   setup and hold at the SRAM inputs         medium   The SRAM pins are clocked after the          trial layout at global
+     (address, data, mask, enables) against             registers that launch into them by 30 to 72  routing, SRAM pin hold at
+     the gated clocks                                   ps at FF (mean 47, 1.0 43) and 59 to 108 ps  FF, then the routed ECO
+                                                        at SS (mean 82, 1.0 70), derates included.   and sign-off hold
+                                                        Setup keeps at least 468.8 ps at SS. Hold at
+                                                        FF was repaired only to the new 10 ps
+                                                        margin, with 10.7 ps at ``raddr_in[0]`` of
+                                                        copy 0 odd, where the worst SRAM pin of 1.0
+                                                        read 25.5 ps at the same stage. In 1.0
+                                                        global routing read these pins 9 to 11 ps
+                                                        optimistic against sign-off at FF, so some
+                                                        may reach sign-off at 0 or below and be left
+                                                        to the routed ECO. Before a routed layout is
+                                                        built, the hold margin at global routing
+                                                        should cover that optimism at the SRAM pins.
+U5   paths from the SRAM outputs into          none     The read paths keep 489.9 ps of setup at SS  trial layout at global
+     registers                                          (1.0 520.3 ps). Hold keeps 180.6 ps at FF    routing, paths through
+                                                        (1.0 184.3 ps).                              ``rdata_out``
+U6   enable setup and hold at the gates        none     The enables come straight from registers     trial layout at global
+     (clock-gating checks)                              (``advance``, ``write_pending`` and          routing, ENA checks at SS
+                                                        ``write_slot[2]``). The worst setup is 404.6 and FF
+                                                        ps at SS and the worst hold 138.1 ps at FF,
+                                                        both at write gates. Each gate takes its
+                                                        clock one buffer ahead of a leaf, so it is
+                                                        clocked about when the registers that launch
+                                                        its enable are (196.7 against 201.4 ps at FF
+                                                        on the worst hold path). These are the ICG's
+                                                        own Liberty checks, which sign-off times
+                                                        with setup and hold, as for the three gates
+                                                        of 1.0.
+U7   clk insertion delay, the latest register  high     The latest sink is still ``rclk`` of copy 2  trial layout at global
+     or SRAM clock pin, at most 350 ps                  even, at 399.3 ps at SS against 385.9 ps for routing, SS insertion,
+                                                        1.0 read the same way, so the gates add 13.4 then ``make check-clock``
+                                                        ps. Its gates hang on a feed net with a 120
+                                                        ps edge at SS (97 ps in 1.0) and take 80.0
+                                                        ps to the pin where the BUFx12 took 73.8 ps.
+                                                        1.0 signed off at 333.3 ps on this pin, so
+                                                        the same increase would leave about 3 ps.
+                                                        With the 16 gates resized to ICGx5 in the
+                                                        timer, without new placement, the pin comes
+                                                        to 390.4 ps, 4.5 ps over 1.0. Before
+                                                        routing, the gates should be ICGx5, and the
+                                                        gates of copy 2 even should also be fed from
+                                                        a net with an earlier and sharper edge than
+                                                        the nearest register's feed, until the SS
+                                                        insertion at global routing is no later than
+                                                        1.0's. FF reads 256.3 ps (1.0 250.1 ps).
+U8   clk skew, at most 80 ps                   low      Skew runs from the latest SRAM pin to the    trial layout at global
+                                                        earliest register. It is 75.4 ps at SS and   routing, skew at SS and
+                                                        51.9 ps at FF, against 64.4 and 46.6 ps for  FF, then ``make
+                                                        1.0 at the same stage, which signed off at   check-clock``
+                                                        57.3 and 41.7 ps. The same increase leaves
+                                                        about 12 ps at SS. With ICGx5 gates the SS
+                                                        skew at global routing is 66.4 ps.
+U9   clock-pin slew at the SRAM pins, at most  medium   ICGx3 drives each SRAM pin with a 53.3 to    trial layout at global
+     60 ps at TT                                        55.5 ps edge at TT (81 to 84 ps at SS, 39 to routing, TT slew at the
+                                                        41 ps at FF), where the BUFx12 gave 37 to 40 SRAM clock pins
+                                                        ps at TT. That leaves 4.5 ps. Sign-off's
+                                                        clock-slew limit leaves macro pins out, and
+                                                        ``check_clock.tcl`` measures no slew, so a
+                                                        miss here would pass unseen. With ICGx5, as
+                                                        the other gates have, the edge is 34.9 to
+                                                        37.4 ps at TT (52.2 to 54.9 ps at SS), and
+                                                        the slew at the SRAM pins should be added to
+                                                        a check.
+U10  clock slew at the gates' own CLK pins     low      The gates sit on feed nets, one level above  trial layout at global
+                                                        the leaves. The feed of the gates of copy 2  routing, TT slew at the
+                                                        even has a 113.6 ps edge at TT, and those of gate CLK pins
+                                                        copy 3 have 74 to 76 ps. In 1.0 the same
+                                                        nets fed the BUFx12 inputs (89.9 ps at TT
+                                                        for copy 2 even). Sign-off limits slew at
+                                                        register clock pins only, so this shows as
+                                                        gate delay (U7) rather than as a failed
+                                                        check.
+U11  port budgets                              none     Budgets count from the mean arrival at the   trial layout at global
+                                                        registers, and the sign-off helper leaves    routing, port slacks at SS
+                                                        block masters out of it. No port path passes and FF, then sign-off port
+                                                        an SRAM gate, so the gates change nothing at skew
+                                                        the ports. The trial's port slacks do differ
+                                                        from 1.0's (``pcs_*`` setup at SS 123.1
+                                                        against 244.6 ps, AHB input hold at FF 11.4
+                                                        against 24.6 ps), but because of the other
+                                                        changes built into it, not the gates.
+U12  scan shift at 100 MHz and capture, with   none     The SRAMs are on no chain. In shift,         ``make check-scan``, trial
+     gates that take no test enable                     ``advance``, ``write_pending`` and           layout at global routing
+                                                        ``write_slot[2]`` carry scan data, so each   in mode shift
+                                                        port is clocked in some shift cycles and
+                                                        reads or writes junk, as it did in every
+                                                        cycle before. No chain takes the macro
+                                                        output in shift, and capture sees the macro
+                                                        as before. In mode shift at FF the read-side
+                                                        SRAM pins keep 10.7 ps of hold, as in func,
+                                                        and the gate enables that could be timed
+                                                        keep 165.4 ps. The SRAMs now take fewer
+                                                        edges in shift.
+U13  the gate's placement beside the SRAM pin  none     Each gate is placed just outside the pin     trial layout at global
+                                                        edge at the pin's height. The two clock pins routing, gate locations
+                                                        of an SRAM are 96 nm apart, so both gates    and delays
+                                                        land on one spot and legalisation puts them
+                                                        in neighbouring rows (56.376 um across,
+                                                        120.960 and 121.230 um up for copy 0 even).
+                                                        The wire to the pin stays short, and the
+                                                        spread of the gate delay (70 to 80 ps at SS)
+                                                        follows the edge at the gate input, not the
+                                                        placement.
+U14  power with the gated ports                none     From the edge counts of the workload run,    ``workload`` edge counts,
+                                                        the SRAM clock pins now see 51% of their     then sign-off power
+                                                        edges. The SRAMs' Liberty power of 34.4 mW
+                                                        would fall to about 17.7 mW and the block
+                                                        from 67.6 to about 51 mW, before the gates'
+                                                        own power. This is an estimate, and
+                                                        sign-off's power run has not been made on
+                                                        the change.
+==== ========================================= ======== ============================================ ==========================
+
+The main figures at global routing are below, in ps. Insertion, skew and
+slew are read without derates, and slacks with the func constraints.
+
+============================================= ====== ============ ============
+figure                                        corner 1.0          trial
+============================================= ====== ============ ============
+clk insertion (``rclk`` of copy 2 even)       SS     385.9        399.3
+clk insertion (``rclk`` of copy 2 even)       FF     250.1        256.3
+clk skew                                      SS     64.4         75.4
+clk skew                                      FF     46.6         51.9
+slew at the SRAM clock pins                   TT     37.2 to 39.7 53.3 to 55.5
+slew at the SRAM clock pins                   SS     51.4 to 53.9 81.2 to 83.9
+delay from feed net to SRAM pin, copy 2 even  SS     73.8         80.0
+worst hold at an SRAM input                   FF     25.5         10.7
+worst setup at an SRAM input                  SS     451.6        468.8
+setup from the SRAM outputs                   SS     520.3        489.9
+hold from the SRAM outputs                    FF     184.3        180.6
+gate enable setup                             SS                  404.6
+gate enable hold                              FF                  138.1
+============================================= ====== ============ ============
+
+The ICGx5 figures of U7 to U9 come from resizing the gates in the timer
+alone. Before a routed layout is built on the change, U7 must be mended,
+and U4 and U9 should be. Some things were not checked. Sign-off's gate-level
+simulation, mutants and coverage were not run on the change, and neither
+was its power run. No routed or extracted figure exists yet. In mode shift
+the registers behind the three existing gates carried no clock in our
+session, on 1.0 as well, so the SRAM write address, data and mask pins
+were not timed in shift. Hold at TT was not examined.

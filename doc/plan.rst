@@ -245,18 +245,55 @@ Clock and power
 
 The clock enters at the southwest corner and is carried on a buffered trunk
 to the centre of the register mass, where the tree is built. Insertion delay
-must stay at most 350 ps and skew at most 80 ps at every corner. The SRAM
-clock pins join the register tree, each SRAM through a buffer of its own
-beside its pins, at the level of the leaf buffers, so that the SRAM load
-does not slow the clock edge at the registers of a leaf. Clock gates are few and large: the
-echo pipeline (enabled by the advance), the tap accumulators and the
-register file. Flops and clock buffers are LVT, and SLVT is kept to at most
-28% of the cells.
+must stay at most 350 ps and skew at most 80 ps at every corner. Clock gates
+on the register tree are few and large: the echo pipeline (enabled by the
+advance), the tap accumulators and the register file. Flops and clock
+buffers are LVT.
+
+Each SRAM clock pin has a clock gate of its own, enabled by its port's
+enable. The SRAM view charges 1.345 pJ at every rise and fall of either
+clock pin, whether the port is enabled or not, which was 34.4 mW of the
+67.6 mW of release 1.0 on the sustained workload (the measure record of
+release 1.0). In that workload a read port is enabled in about two cycles of
+three and a write port in one of three. The gates stand just outside the
+SRAM's pin edge and join the register tree at the level of the leaf
+buffers, fed from the net that feeds the leaf buffer of the nearest
+register. The SRAM pins are then clocked about when that leaf's registers
+are, and the SRAM load does not slow the clock edge at any register.
+
+SLVT is kept to at most 10% of the cells, well inside the specification's
+28%. Repair before routing uses SLVT where the estimated wires read a path
+as slow, and the routed ECO changes every SLVT cell back to its LVT twin
+where the extracted block keeps at least 30 ps of setup slack at SS. The
+twins share a footprint, so no wire changes. On the 1.0 layout, 10,675 of
+its 10,757 SLVT cells could go back, and setup at SS fell from 107 to 65 ps.
 
 The power grid has M1 and M2 rails, M5 and M6 straps, sparse M7 straps, and
 M8 and M9 straps that are the block's supply pins for the top. Each SRAM's
 M4 supply pins are joined by M5 straps over it. Signals use M1 to M7. Static
 IR drop must stay at most 3% on each rail, with each SRAM taken at 1.5 mW.
+
+Hold repair
+-----------
+
+Hold is repaired twice. Before routing, the flow repairs every endpoint to
+10 ps above the 10 ps hold uncertainty at SS and FF, with the platform's
+hold cells (HB1xp67 to HB4xp67, RVT), which give more delay per area than a
+buffer. After routing, the ECO extracts the block and repairs every endpoint
+under 10 ps again, with the same extraction that sign-off reads. Sign-off
+must show at least 6 ps, which keeps the 4 to 6 ps that flat timing at the
+top costs a block.
+
+The margin before routing comes from how well the flow's reading matches
+sign-off's. Over the 200 worst hold endpoints of release 1.0, the reading
+at global routing was a mean 3.8 ps (SS) and 2.8 ps (FF) more optimistic
+than sign-off's, 31 and 22 endpoints by more than 5 ps and 5 by more than
+10 ps, with the worst at 29 ps (scan inputs whose port budget counts from a
+different register, and crossings into scan inputs). The routed ECO read
+exactly sign-off's figures. A margin that covers the tail (about 36 ps)
+would buy a buffer for nearly every scan input, as the 25 ps of release 1.0
+did (6,147 hold buffers, 87% of them on scan inputs). At 10 ps the tail is
+left to the routed ECO, which mended 67 endpoints on the trial layout.
 
 Test
 ----
@@ -275,5 +312,7 @@ which is the outline's area for the hand-off. The die was then reshaped to
 4:3 at that area (see Floorplan), since the top's slot is a 4:3 rectangle.
 One RTL change followed, with the review of S3 as its reason: the reset
 synchroniser takes both edges of ``rst_n`` through plain flops (commit
-626ca6b). A later RTL change needs a reason from a report, a review or a
+626ca6b). Release 1.1 adds the SRAM clock gates, with the power report of
+release 1.0 as its reason (see Clock and power, and the review rows U1 to
+U14). A later RTL change needs a reason from a report, a review or a
 failing test.

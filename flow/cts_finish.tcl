@@ -1,59 +1,30 @@
 # Clock tree completion
 
-# SRAM clock pins on the register tree
-# Each SRAM gets a buffer of its own beside its clock pins, driven from the
-# net that feeds the leaf buffer of its nearest register. Hung on that leaf
-# directly, the SRAM pins and the wire to them slowed the clock edge at the
-# leaf's registers to 66-77 ps at TT, over the limit of 60.
-set block [ord::get_db_block]
-set sram_pins [dict create]
-foreach entry $::sram_clock_pins {
-  lassign $entry iterm registers
-  dict lappend sram_pins [[$iterm getInst] getName] $entry
-}
-
-set buffer_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
-set index 0
-dict for {sram entries} $sram_pins {
-  set macro [$block findInst $sram]
-
-  # nearest register of the nets that the pins shared
-  lassign [lindex $entries 0] iterm
-  lassign [$iterm getAvgXY] found x y
+# SRAM clock gates on the register tree
+# Each gate's clock comes from the net that feeds the leaf buffer of the
+# register nearest to it, so the gate stands in for a leaf buffer and the
+# SRAM pins are clocked about when that leaf's registers are. Hung on a leaf
+# directly, SRAM clock loads slowed the edge at the leaf's registers to
+# 66-77 ps at TT, over the limit of 60. Fed one level higher, the long wire
+# to the gates slowed that whole branch, and at the tree stage its latest
+# register came 15 ps later than the latest sink of release 1.0.
+foreach entry $::sram_clock_gates {
+  lassign $entry gate registers
+  lassign [[$gate findITerm GCLK] getAvgXY] found x y
   set nearest {}
-  foreach entry $entries {
-    foreach register [lindex $entry 1] {
-      lassign [[$register findITerm CLK] getAvgXY] found register_x register_y
-      set distance [expr {abs($register_x - $x) + abs($register_y - $y)}]
-      if {![llength $nearest] || $distance < [lindex $nearest 0]} {
-        set nearest [list $distance $register]
-      }
+  foreach register $registers {
+    lassign [[$register findITerm CLK] getAvgXY] found register_x register_y
+    set distance [expr {abs($register_x - $x) + abs($register_y - $y)}]
+    if {![llength $nearest] || $distance < [lindex $nearest 0]} {
+      set nearest [list $distance $register]
     }
   }
   set leaf [[[lindex $nearest 1] findITerm CLK] getNet]
   set leaf_buffer [[$leaf getFirstOutput] getInst]
   set feed [[$leaf_buffer findITerm A] getNet]
-
-  # buffer just outside the pin edge, which faces the channel
-  set box [$macro getBBox]
-  if {abs($x - [$box xMin]) < abs($x - [$box xMax])} {
-    set buffer_x [expr {[$box xMin] - 2 * [$buffer_master getWidth]}]
-  } else {
-    set buffer_x [expr {[$box xMax] + [$buffer_master getWidth]}]
-  }
-  set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$index]
-  $buffer setLocation $buffer_x $y
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block sram_clock_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $net
-  foreach entry $entries {
-    [lindex $entry 0] connect $net
-  }
-  utl::info FLW 223 [format "%s clock pins on %s, fed from %s beside the leaf of a register %.1f um away" \
-    $sram [$buffer getName] [$feed getName] [expr {[lindex $nearest 0] / 1000.0}]]
-  incr index
+  [$gate findITerm CLK] connect $feed
+  utl::info FLW 223 [format "%s fed from %s beside the leaf of a register %.1f um away" \
+    [$gate getName] [$feed getName] [expr {[lindex $nearest 0] / 1000.0}]]
 }
 global_connect
 
@@ -63,7 +34,16 @@ set ::clock_tree_built 1
 source $::env(EC_THP_SDC)
 estimate_parasitics -placement
 
-repair_timing_helper
+# Setup is repaired first, with the platform's list. Hold is repaired after it
+# with the RVT hold cells (HB*xp67) freed. The resizer takes the buffer with
+# the most delay per area, HB4xp67, at 34 ps (FF) for 1.4 times the area of a
+# BUFx2 at 13 ps, so an endpoint needs fewer cells. They are barred again
+# before any later repair, so that setup never buffers with them.
+repair_timing_helper -setup
+set hold_cells [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
+unset_dont_use $hold_cells
+repair_timing_helper -hold
+set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

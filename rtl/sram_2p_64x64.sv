@@ -15,6 +15,28 @@ module sram_2p_64x64 (
 
   logic [63:0] macro_data;
 
+  // port clocks
+  // The macro takes the energy of an access from every edge of either clock
+  // pin, whether the port is enabled or not, so each pin is clocked only in
+  // the cycles that use its port. The SRAM is on no scan chain, so the gates
+  // take no test enable.
+  logic write_clk;
+  logic read_clk;
+
+  clock_gate u_write_gate (
+    .clk(clk),
+    .enable(write_enable),
+    .test_enable(1'b0),
+    .gated_clk(write_clk)
+  );
+
+  clock_gate u_read_gate (
+    .clk(clk),
+    .enable(read_enable),
+    .test_enable(1'b0),
+    .gated_clk(read_clk)
+  );
+
   fakeregfile_64x64 u_macro (
     .rdata_out(macro_data),
     .raddr_in(read_address),
@@ -23,8 +45,8 @@ module sram_2p_64x64 (
     .wmask_in(write_mask),
     .wen_in(write_enable),
     .ren_in(read_enable),
-    .wclk(clk),
-    .rclk(clk)
+    .wclk(write_clk),
+    .rclk(read_clk)
   );
 
   // The macro output is valid only in the cycle after a read, so we keep

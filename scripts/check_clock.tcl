@@ -1,6 +1,6 @@
-# clk insertion delay and skew at one corner, after the clock tree
+# clk insertion delay, skew and clock-pin slew at one corner, after the clock tree
 # openroad -exit -no_init scripts/check_clock.tcl, with the flow variables in
-# the environment, ODB and CORNER (slow or fast) set, and SPEF if extracted
+# the environment, ODB and CORNER (slow, fast or typical) set, and SPEF if extracted
 
 proc fail {message} {
   puts "FAIL clock: $message"
@@ -13,9 +13,17 @@ foreach name {ODB CORNER SDC_FILE} {
   }
 }
 set corner $::env(CORNER)
+# The flow has no typical corner, so its Liberty is the platform's TT list
+# and the SRAM view, which is typical only.
 switch -- $corner {
   slow { set lib_variable SLOW_LIB_FILES }
   fast { set lib_variable FAST_LIB_FILES }
+  typical {
+    set lib_variable TYPICAL_LIB_FILES
+    if {[info exists ::env(TC_NLDM_LIB_FILES)] && [info exists ::env(ADDITIONAL_LIBS)]} {
+      set ::env(TYPICAL_LIB_FILES) [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)]
+    }
+  }
   default { fail "unknown corner $corner" }
 }
 if {![info exists ::env($lib_variable)]} {
@@ -23,6 +31,7 @@ if {![info exists ::env($lib_variable)]} {
 }
 set max_insertion 350.0
 set max_skew 80.0
+set max_pin_slew 60.0
 if {[info exists ::env(CLOCK_MAX_INSERTION_PS)]} {
   set max_insertion $::env(CLOCK_MAX_INSERTION_PS)
 }
@@ -136,8 +145,28 @@ if {$skew > $max_skew} {
   puts [format "FAIL clock: %s skew %.1f ps, limit %s ps" $corner $skew $max_skew]
   incr misses
 }
+# Clock-pin slew is limited at TT, and it is only printed at the other
+# corners. The SRAM pins are included, since sign-off's slew check leaves
+# macro pins out.
+set slowest ""
+foreach name [dict keys $sinks] {
+  set pin [dict get $sinks $name]
+  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  if {$slowest eq "" || $slew > [lindex $slowest 0]} {
+    set slowest [list $slew $name]
+  }
+}
+set sram_slews [lsort -real [lmap name $sram_names {
+  expr {max([get_property [dict get $sinks $name] slew_max_rise], [get_property [dict get $sinks $name] slew_max_fall])}
+}]]
+puts [format "clock: slowest clock-pin edge %.1f ps at %s, SRAM clock pins %.1f to %.1f ps" \
+  {*}$slowest [lindex $sram_slews 0] [lindex $sram_slews end]]
+if {$corner eq "typical" && [lindex $slowest 0] > $max_pin_slew} {
+  puts [format "FAIL clock: typical clock-pin slew %.1f ps at %s, limit %s ps" {*}$slowest $max_pin_slew]
+  incr misses
+}
 if {$misses} {
   exit 1
 }
-puts [format "PASS clock: %s insertion delay %.1f ps (limit %s), skew %.1f ps (limit %s)" \
-  $corner $insertion $max_insertion $skew $max_skew]
+puts [format "PASS clock: %s insertion delay %.1f ps (limit %s), skew %.1f ps (limit %s), clock-pin slew %.1f ps" \
+  $corner $insertion $max_insertion $skew $max_skew [lindex $slowest 0]]

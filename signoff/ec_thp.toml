@@ -116,6 +116,25 @@ needs = [
 ]
 
 [[fault]]
+name = "clock_weak_sram_gate"
+build = "ODB=build/flow/results/asap7/ec_thp/base/6_final.odb openroad -exit -no_init -no_splash tests/cases/clock_weak_sram_gate.tcl"
+command = "make check-clock"
+says = "FAIL clock: typical clock-pin slew"
+needs = [
+  "build/flow/results/asap7/ec_thp/base/1_2_yosys.v",
+  "build/flow/results/asap7/ec_thp/base/1_synth.odb",
+  "build/flow/results/asap7/ec_thp/base/2_floorplan.odb",
+  "build/flow/results/asap7/ec_thp/base/3_3_place_gp.odb",
+  "build/flow/results/asap7/ec_thp/base/4_cts.odb",
+  "build/flow/results/asap7/ec_thp/base/5_1_grt.odb",
+  "build/flow/results/asap7/ec_thp/base/5_3_fillcell.odb",
+  "build/flow/results/asap7/ec_thp/base/5_route.odb",
+  "build/flow/results/asap7/ec_thp/base/6_final.gds",
+  "build/flow/results/asap7/ec_thp/base/6_final.odb",
+  "build/flow/results/asap7/ec_thp/base/6_final.spef",
+]
+
+[[fault]]
 name = "layers_m8_detour"
 build = "ODB=build/flow/results/asap7/ec_thp/base/6_final.odb openroad -exit -no_init -no_splash tests/cases/layers_m8_detour.tcl"
 command = "make check-layers"
