@@ -212,8 +212,8 @@ U10  clock slew at the gates' own CLK pins     low      The gates sit on feed ne
                                                         gate delay (U7) rather than as a failed
                                                         check.
 U11  port budgets                              none     Budgets count from the mean arrival at the   trial layout at global
-                                                        registers, and the sign-off helper leaves    routing, port slacks at SS
-                                                        block masters out of it. No port path passes and FF, then sign-off port
+                                                        registers, and sign-off's procedure leaves   routing, port slacks at SS
+                                                        block masters out. No port path passes       and FF, then sign-off port
                                                         an SRAM gate, so the gates change nothing at skew
                                                         the ports. The trial's port slacks do differ
                                                         from 1.0's (``pcs_*`` setup at SS 123.1

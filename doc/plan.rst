@@ -103,12 +103,12 @@ Widths
 ================================ ======== ====================================
 quantity                         bits     reason
 ================================ ======== ====================================
-product c y                      17       10-bit tap, 8-bit sample, |c y| at
+product c y                      17       10-bit tap, 8-bit sample, \|c y\| at
                                           most 2^16
 sum S of 36 products             23       36 x 2^16 < 2^22
 estimate E = (S + 32) >>> 6      17
 a - E - bw                       18       before saturation to 11 bits
-tap update                       19       |e_0 s_0 + e_1 s_1| <= 256, shifted
+tap update                       19       \|e_0 s_0 + e_1 s_1\| <= 256, shifted
                                           by at most 10
 accumulator                      20       saturating, tap = bits [19:10]
 ================================ ======== ====================================

@@ -95,31 +95,30 @@ branch, which its clock gate reaches only with ``scan_en`` high.
 Mutants that survive
 --------------------
 
-Five drawn mutants survive. Each was run again against every run of the
+Four drawn mutants survive (29 of 30 over all modules and 17 of 20 in
+control logic are caught). Each was run again against every run of the
 bench. None of them changes anything that the interface lets a port show,
 for the reasons below, so they stand as known limits of a port-level
-bench.
+bench. The bench is locked for release 1.1, so no run was added for them.
 
 ===================================================== ==========================================
 mutant                                                why no port shows it
 ===================================================== ==========================================
-SRAM write clock inverted (sram_2p_64x64)             address, data, mask and enable come from
-                                                      rising-edge flops, so a write half a cycle
-                                                      early stores the same word, and the legal
-                                                      window range keeps every read off that row
 reset of the history write flag lost (echo_history)   the extra write after a reset goes into the
                                                       slot of a pair from before the reset, which
                                                       reads as zero and is rewritten before any
                                                       window reaches it
-byte-mask compare of copy 3 stuck (echo_history)      the wrongly written byte is overwritten by
-                                                      the next pair before any window in the
-                                                      legal range reads it
 readback capture ignores its acknowledge (cfg_cdc)    the word is captured twice, one clk cycle
                                                       apart, and both fall inside the window that
                                                       the interface allows for a readback
 holding copy reloads on every hclk edge (cfg_cdc)     the clk side takes the copy within three clk
                                                       edges, before the next hclk edge, at the
                                                       specified clock periods
+SRAM read clock gate always open (clock_gate in       the macro then reads on every edge, and the
+sram_2p_64x64)                                        wrapper still takes its output only in the
+                                                      cycle after an enabled read, so only power
+                                                      changes. Sign-off's power goal on the layout
+                                                      is the check that would show it.
 ===================================================== ==========================================
 
 Other checks
@@ -135,22 +134,35 @@ scripts/sim_4state.sh            four-state power-up simulation in Icarus: no
                                  it (clk ports from the third clk edge, hclk
                                  ports from the first hclk edge)
 scripts/scan_shift.sh            a shift through every scan chain of a netlist
-scripts/check_slvt.tcl           SLVT share of the standard cells, at most 28%
+scripts/check_slvt.tcl           SLVT share of the standard cells, at most 10%
+                                 (the specification's 28% is a hard limit)
+scripts/check_hold_buffers.tcl   hold buffers on the routed block, at most 2,500
 scripts/check_clock.tcl          clk insertion delay at most 350 ps and skew at
-                                 most 80 ps, one corner a session
+                                 most 80 ps at SS, FF and TT, and clock-pin
+                                 slew at most 60 ps at TT with the SRAM pins,
+                                 one corner a session
 scripts/check_layers.tcl         no signal above M7
 scripts/check_floorplan.tcl      utilization 46% within 0.5, the die 4:3 within
                                  a site width and a row height, keep-outs, pin
                                  sides, macro band and orientation, layer
                                  settings
 scripts/check_views.sh           the hand-off views against each other and the
-                                 routed block: pins, die size, and the port
-                                 timing of each model in a wrapper
+                                 routed block: pins, die size, and every arc
+                                 of each model in a wrapper (input setup at
+                                 SS, input hold at FF, clk-to-output at both),
+                                 at most 5 ps optimistic and 20 ps pessimistic
 ================================ ===============================================
 
+The SLVT share of 10% and the 2,500 hold buffers are targets of release
+1.1, not of the specification. A miss of either may stand in signoff/pending
+under ``slvt_share`` or ``hold_buffers``, and the script then reports it as
+open, with its figure, and does not fail. A row whose target is met fails
+the script until it is removed.
+
 Each has a bad design input in tests/cases (a cut chain, a lost reset, a
-detour on M8, cells swapped to SLVT, a slow clock leaf, a die made taller,
-a renamed pin in a timing model), and signoff/ec_thp.toml lists each as a
+detour on M8, cells swapped to SLVT, a slow clock leaf, weak SRAM clock
+gates, other buffers named as hold buffers, a die made taller, a renamed
+pin in a timing model, a timing model 20 ps optimistic on one input), and signoff/ec_thp.toml lists each as a
 ``[[fault]]``, so every sign-off run plants it in a copy and shows that the
 check fails on it. The scan chain fault runs only at a release, because a
 shift takes about two minutes. Two of them have limits of
