@@ -258,7 +258,14 @@ while {[check_antennas] && $iteration < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
   detailed_route {*}$route_args
   incr iteration
 }
+# The router can end with a net still open. Its names go to the log, and
+# one more pass of the router takes it up.
 if {![design_is_routed]} {
+  design_is_routed -verbose
+  detailed_route {*}$route_args
+}
+if {![design_is_routed]} {
+  design_is_routed -verbose
   error "ECO left unrouted nets"
 }
 filler_placement $::env(FILL_CELLS)
