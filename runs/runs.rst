@@ -17,6 +17,7 @@ SRAM clock buffers, margins   GDS, sign-off    +117     0         -19 (4)   0   
 same, after the routed ECO    GDS, sign-off    +119     0         +18 (5)   0          0     7,639      signoff_eco.rst
 4:3 die, reset synchroniser   GDS, sign-off    +107     0         +16.7 (6) 0          0     7,632      signoff_closing.rst
 closing run, fresh clone      GDS, release     +107     0         +16.7 (7) 0          0     7,632      signoff_closing.rst
+1.1 closing attempt           routed ECO       (8)                                                      closing_1_1_attempt.rst
 ============================= ================ ======== ========= ========= ========== ===== ========== =========================
 
 (1) Ideal clocks, before the tree and hold repair: SRAM read-address pins
@@ -39,3 +40,5 @@ on a bench monitor that watched ``scan_out[7]`` against clk.
 (7) The same layout as the row above, rebuilt from a fresh clone at the
 release commit. Every sign-off check passes, and so does the release run.
 
+(8) Release 1.1 from a fresh clone. The routed ECO left 32 nets of its new
+hold cells unrouted, so there is no final layout and no sign-off figure.

@@ -16,16 +16,33 @@ against the north and south edges of a central band, and the hatched
 strips are the soft blockages over their channels. Flops are orange,
 logic blue and buffers green.
 
-Release 1.0 is commit 62e0ff3 (tag `v1.0`). From a fresh clone of
-that commit, beside the locked limits, `make signoff` built the design to
-GDS, passed the project's own checks and the views check, and ended in
-SIGNOFF PASS with the locked limits compared and `signoff/pending` empty.
-`signoff run signoff/ec_thp.toml --release` on the same layout then passed
-too (runs/signoff_closing.rst).
+## Releases
+
+| release | commit | run record |
+|---|---|---|
+| 1.0 | 62e0ff3 | runs/signoff_closing.rst |
+
+Releases are named by commit. The repository holds no release tags.
+
+From a fresh clone of commit 62e0ff3, beside the locked limits, `make signoff`
+built the design to GDS, passed the project's own checks and the views check,
+and ended in SIGNOFF PASS with the locked limits compared and `signoff/pending`
+empty. `signoff run signoff/ec_thp.toml --release` on the same layout then
+passed too (runs/signoff_closing.rst). The figures below are those of 1.0.
+
+Release 1.1 (power and area recovery, stricter timing models) is in work on
+main and has no signed-off layout yet. Its changes are in the plan and the
+review table: SRAM clock gates, hold repair to 10 ps with the platform's
+hold cells, SLVT recovery in the routed ECO, port buffers beside their pins,
+and timing models that carry the sign-off derates. runs/measure_1_0.rst
+measures what 1.0 spends. The closing attempt of 1.1 stopped in the routed
+ECO, where the detailed router left 32 of the new hold-buffer nets open
+(see Status).
 
 The RTL was frozen at commit 826abfd. One change followed, with a review
 as its reason: the reset synchroniser takes both edges of `rst_n` through
-plain flops (commit 626ca6b). The outline is the frozen area at 4:3,
+plain flops (commit 626ca6b). Release 1.1 adds SRAM clock gates, with the
+power record of 1.0 as its reason. The outline is the frozen area at 4:3,
 167.067 x 125.300 um (20,933.5 um2), at 46% starting utilization.
 
 ## Targets
@@ -55,16 +72,29 @@ timing across a hierarchy does not apply.
 
 ## Status
 
-Closed: every target above, in one signed-off run from a fresh clone on
-the frozen outline; the review cases S3 and S4 (doc/design_review.rst);
-the hand-off views, judged by `[[rebuilt]]` and the views check; a planted
-fault for each of the project's own checks.
+Closed for 1.0: every target above, in one signed-off run from a fresh
+clone on the frozen outline; the review cases S3 and S4
+(doc/design_review.rst); the hand-off views, judged by `[[rebuilt]]` and
+the views check; a planted fault for each of the project's own checks.
 
-Open: nothing in `signoff/pending`. Known limits, each written down where
-it applies: the SRAM timing and power are estimates from a typical-only
-view; the timing models are up to 11 ps optimistic for hold and 13 ps off
-at one output (doc/integration.rst); five mutants survive that no port
-shows (doc/verification.rst); there is no at-speed capture mode.
+Open on main (release 1.1):
+
+- `make signoff` stops in the routed ECO. On the closing attempt from a
+  fresh clone of commit 229d501 (build resumed at 4015fe7 from the ECO),
+  the ECO changed 7,676 of 7,856 SLVT cells to LVT with 30.2 ps of setup
+  left at SS (flow constraints), repaired hold to 10 ps with 77 HB2 cells,
+  and routed with no violation, but 32 nets from the hold cells to their
+  endpoints (`eco_hold_net_*`) stayed unrouted after a second router pass.
+  The cause is not found yet.
+- The committed views and runs/signoff.csv are still those of 1.0, so
+  `[[rebuilt]]` and `record` will fail on a 1.1 layout until they are
+  renewed from it.
+- The release targets of 1.1 (cell area, power, hold slack, hold buffers,
+  SLVT share) have no routed figure. The tree stage of the closing attempt
+  put in 1,043 hold buffers (6,113 in 1.0).
+- Known limits of 1.0 that stay: the SRAM timing and power are estimates
+  from a typical-only view; four mutants survive that no port shows
+  (doc/verification.rst); there is no at-speed capture mode.
 
 ## Hand-off
 
