@@ -281,3 +281,15 @@ was its power run. No routed or extracted figure exists yet. In mode shift
 the registers behind the three existing gates carried no clock in our
 session, on 1.0 as well, so the SRAM write address, data and mask pins
 were not timed in shift. Hold at TT was not examined.
+
+The flow answers U7, U9 and U10 as follows. The SRAM gates are ICGx8DC,
+the kit's strongest, and stay on the leaf-feed nets. A trial that fed them
+one level higher slowed that whole branch, and its latest register came
+15 ps later at the tree stage. On the first closing attempt of release 1.1
+the latest clk sink read 362.4 ps at SS at the tree stage, against 368.9 ps
+for 1.0 read the same way, which signed off at 333.3 ps.
+``scripts/check_clock.tcl`` now limits clock-pin slew at TT to 60 ps with
+the SRAM pins included, and a planted fault with weak SRAM clock drivers
+shows it failing. U4 is left to the routed ECO, as the hold-repair
+derivation in the plan sets out. No routed figure covers U4, U7 or U9 yet,
+because that attempt stopped in the routed ECO.
