@@ -130,6 +130,15 @@ if {$slew_misses == 0 && [slack_ps min] >= $hold_target} {
 
 # cells before the repair
 remove_fillers
+
+# Incremental global routing follows the cells and nets that change from
+# here on, so it starts before the first buffer goes in. Started after the
+# insertions, it gave guides only to the new nets whose cell the legaliser
+# then moved: in the first closing attempt 32 of 77 new hold nets had no
+# guide and stayed open through two router passes. A full global route
+# instead left the routed nets without guides, and the detailed router
+# started over on all of them. The Vt swaps above need no new wires.
+global_route -start_incremental
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [$inst getPlacementStatus]
@@ -205,11 +214,6 @@ foreach name $endpoints {
 }
 report_state repaired
 
-# Incremental global routing follows the cells and nets that change from
-# here on. A full global route instead left the routed nets without guides,
-# and the detailed router started over on all of them.
-global_route -start_incremental
-
 # Only the new cells move: the rest are locked while they are legalised.
 dict for {name status} $before {
   [$block findInst $name] setPlacementStatus LOCKED
@@ -247,6 +251,19 @@ foreach name [dict keys $changed] {
 }
 utl::info FLW 231 "[llength $added] new cells, [dict size $changed] nets changed, $rerouted of them lose their wires"
 global_route -end_incremental
+
+# A changed net without a guide is never routed: the ECO stops here,
+# before the detailed router, and names each one.
+set unguided {}
+foreach name [dict keys $changed] {
+  if {[llength [[$block findNet $name] getGuides]] == 0} {
+    lappend unguided $name
+  }
+}
+if {[llength $unguided] > 0} {
+  error "ECO: [llength $unguided] changed nets have no route guide: [join $unguided {, }]"
+}
+utl::info FLW 240 "every one of the [dict size $changed] changed nets has a route guide"
 
 # routing, antennas and fill as in the route stage
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
