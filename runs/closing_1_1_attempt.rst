@@ -44,5 +44,25 @@ After detailed routing with no violation, 32 of the 77 new nets, each from
 a hold cell to the endpoint it serves, had no wire, and a second pass of
 the router left the same 32 open. An earlier trial of the same ECO (hold
 margin 10 ps, HB2 cells, before the SRAM clock gates) routed all 67 of its
-new cells. The cause is not known. Nothing after the ECO ran: the final
-report, the GDS, the project's checks, the views and sign-off.
+new cells. Nothing after the ECO ran: the final report, the GDS, the
+project's checks, the views and sign-off.
+
+Cause and fix
+-------------
+
+The ECO inserted its buffers first and started incremental global routing
+after them. The global router marks a net for routing when it sees a change
+to it, so the new nets whose cell the legaliser then moved got a guide, and
+the others got none. The detailed router routes only inside guides, so
+those nets stayed open in every pass. Commit 057bd02 starts incremental
+global routing before the first buffer goes in, as the kit's ECO notes
+order it, and makes the ECO stop before the detailed router if any changed
+net has no guide. Run again on the same routed database (same clone, ECO
+stage only), the ECO made the same 77 cells and routed them::
+
+    [INFO FLW-0231] 77 new cells, 154 nets changed, 77 of them lose their wires
+    [INFO FLW-0240] every one of the 154 changed nets has a route guide
+    [INFO DRT-0199]   Number of violations = 0.
+
+and no net was left open. The release run that follows is in its own
+record.

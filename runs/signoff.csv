@@ -2,16 +2,16 @@ name,figure,value
 ec_thp,bench_cycles,3000
 ec_thp,bench_rx_samples_per_cycle,2
 ec_thp,bench_tx_symbols_per_cycle,2
-ec_thp,cell_area_um2,7631.52
+ec_thp,cell_area_um2,7237.72
 ec_thp,core_area_um2,19757.1
 ec_thp,die_area_um2,20933.5
 ec_thp,excepted_endpoints,412
 ec_thp,exceptions,10
-ec_thp,hold_slack_ns,0.016738
+ec_thp,hold_slack_ns,0.009884
 ec_thp,max_delays_ns,1.25
 ec_thp,period_ns,1.25
-ec_thp,power_mw,67.6128
-ec_thp,setup_slack_ns,0.107208
-ec_thp,synth_cells,57632
-ec_thp,timed_endpoints,19345
-ec_thp,wire_length_um,283758
+ec_thp,power_mw,49.452
+ec_thp,setup_slack_ns,0.029887
+ec_thp,synth_cells,57148
+ec_thp,timed_endpoints,19377
+ec_thp,wire_length_um,273291
