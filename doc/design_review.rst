@@ -277,7 +277,7 @@ The ICGx5 figures of U7 to U9 come from resizing the gates in the timer
 alone. Before a routed layout is built on the change, U7 must be mended,
 and U4 and U9 should be. Some things were not checked. Sign-off's gate-level
 simulation, mutants and coverage were not run on the change, and neither
-was its power run. No routed or extracted figure exists yet. In mode shift
+was its power run. No routed or extracted figure existed at the time of the review. In mode shift
 the registers behind the three existing gates carried no clock in our
 session, on 1.0 as well, so the SRAM write address, data and mask pins
 were not timed in shift. Hold at TT was not examined.
@@ -291,5 +291,29 @@ for 1.0 read the same way, which signed off at 333.3 ps.
 ``scripts/check_clock.tcl`` now limits clock-pin slew at TT to 60 ps with
 the SRAM pins included, and a planted fault with weak SRAM clock drivers
 shows it failing. U4 is left to the routed ECO, as the hold-repair
-derivation in the plan sets out. No routed figure covers U4, U7 or U9 yet,
-because that attempt stopped in the routed ECO.
+derivation in the plan sets out.
+
+Routed figures of release 1.1, from the layout built at commit e7b2e73
+(runs/release_1_1.rst): the project's clock check and sign-off's timing,
+power and the ``make measure`` tables, in ps unless named.
+
+==== ================================================ ================= =================
+row  figure                                           1.0               1.1
+==== ================================================ ================= =================
+U4   worst hold at an SRAM input, FF (sign-off)       18.4              10.5
+U4   worst setup at an SRAM input, SS (sign-off)      504.6             477.0
+U7   clk insertion at SS, latest sink (own check)     333.3             329.0
+U8   clk skew at SS and FF (own check)                57.3, 41.7        50.5, 47.0
+U9   slew at the SRAM clock pins at TT (own check)    not measured      22.4 to 25.8
+U11  ``pcs_*`` setup at SS, AHB input hold at FF      253.1, 21.1       129.4, 11.0
+U11  port skew (sign-off)                             23                28
+U14  power on the sustained workload (sign-off), mW   67.6              49.5
+U14  SRAM Liberty power (``make measure``), mW        35.5              18.7
+==== ================================================ ================= =================
+
+Every figure passes its limit. U4: the hold cells of the tree stage and
+the routed ECO bring every SRAM input to at least 10 ps at FF. U11: the
+``pcs_*`` setup fell by 124 ps because the port buffers now stand beside
+their pins (review finding 1 of 1.0), not because of the gates. U14: the
+estimate of about 51 mW before the change is met at 49.5 mW.
+

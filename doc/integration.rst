@@ -4,9 +4,11 @@ ec_thp integration notes
 ``ec_thp`` is delivered as a hard macro of 167.067 x 125.300 um (4:3), and
 the PHY places four copies, one per port. This page is for the owner of the
 top level. The ports and registers are specified in the ec_thp interface,
-and the floorplan and clocking in the ec_thp plan. Every figure here comes
-from the closing run at commit 62e0ff3, recorded in
-runs/signoff_closing.rst.
+and the floorplan and clocking in the ec_thp plan. Every figure here is of
+release 1.1, from the release run of the layout built at commit e7b2e73,
+recorded in runs/release_1_1.rst. Release 1.0 (commit 62e0ff3,
+runs/signoff_closing.rst) has the same outline, pins and power grid, so
+its LEF is unchanged; its timing models and power differ.
 
 Outline and placement
 ---------------------
@@ -45,15 +47,20 @@ running across. The top joins them from its own M9 grid at the same pitch,
 or with its own vias onto the M9 pin shapes, and runs no grid of its own
 over the block.
 
-Static IR drop inside the block is 2.61% of the supply (18.3 mV), with
+Static IR drop inside the block is 1.72% of the supply (12.1 mV), with
 each SRAM taken at 1.5 mW and the activity of the sustained workload, and
 the block's M9 straps taken as ideal sources. The drops of the two levels
-add, so 0.39% of the 3% limit is left for the top's drop from its bumps to
-these straps.
+add, so 1.28% of the 3% limit is left for the top's drop from its bumps to
+these straps (1.0: 2.61%, leaving 0.39%).
 
-One copy takes 67.6 mW on the sustained workload at 800 MHz (TT), of which
-47.5 mW is in the eight SRAMs and 1.2 mW is leakage. The SRAM figure rests
-on a typical-only Liberty view, so the total is an estimate.
+One copy takes 49.5 mW on the sustained workload at 800 MHz (TT), of which
+30.7 mW is in the eight SRAMs (18.7 mW from their Liberty view and the
+1.5 mW a copy that sign-off adds), 3.7 mW in the clock network, 4.8 mW in
+the registers, 10.2 mW in the other logic and 1.1 mW leakage in all. Each
+SRAM port's clock pin is gated by that port's enable, so an SRAM takes
+clock edges only in the cycles that read or write it. Release 1.0 took
+67.6 mW, 47.5 of it in the SRAMs. The SRAM figure rests on a typical-only
+Liberty view, so the total is an estimate.
 
 Clocks
 ------
@@ -61,9 +68,11 @@ Clocks
 ``clk`` (800 MHz) enters at the southwest corner and ``hclk`` (200 MHz) on
 the north edge. The two clocks are asynchronous, and the block's own
 crossings are signed off. The insertion delay from the ``clk`` pin to the
-registers is 333 ps at SS and 214 ps at FF at most, with a skew of 57 and
-42 ps. The mean arrival at the registers, which the port budgets count
-from, is 294 ps at SS and 184 ps at FF (``hclk``: 144 and 83 ps).
+registers and SRAM clock pins is 329 ps at SS, 260 ps at TT and 221 ps at
+FF at most, with a skew of 51, 47 and 47 ps (1.0: 333 and 214 ps, 57 and
+42 ps at SS and FF). The mean arrival at the registers, which the port
+budgets count from, is 295 ps at SS and 185 ps at FF (``hclk``: 142 and
+82 ps).
 
 The timing models contain this insertion delay, so their arcs count from
 the block's clock pins. The top balances its tree to the ``clk`` pins of
@@ -91,9 +100,26 @@ AHB-Lite        2,000          2,000
 =============== ============== ==============
 
 All setup and hold checks of the block pass at SS, TT and FF in both
-modes: the worst setup slack is +107 ps (func, SS) and the worst hold
-slack +16.7 ps (SS). Registers at the ports lie within 23 ps of the mean
-arrival.
+modes: the worst setup slack is +29.9 ps (func, SS) and the worst hold
+slack +9.9 ps (FF). Registers at the ports lie within 28 ps of the mean
+arrival. Inside the budgets, the ports keep at least this much at SS
+(setup) and FF (hold):
+
+=============== ========== =========
+ports           setup (ps) hold (ps)
+=============== ========== =========
+``pcs_*``       129        48
+``adc_*``       404        31
+``err_*``       235        31
+``dac_*``       333        78
+``ffe_*``       437        43
+AHB-Lite        2,249      11
+``scan_in``     259        9.9
+=============== ========== =========
+
+``pcs_*`` setup is 124 ps less than in 1.0, because each port's buffer now
+stands beside its pin and the wire to the first registers lies inside the
+block.
 
 Resets
 ------
@@ -170,29 +196,47 @@ ec_thp_shift.sdc     no        shift constraints, written flat
 
 Each timing model is written in a session that loads only its own corner,
 so the fast model never takes slow-corner delays. The models leave the
-input drivers and the output loads to the top, and take the transition
-that the SDC's driver gives at the clock pins. The SRAM has a Liberty view
+input drivers and the output loads to the top, and take the transitions
+that the SDC's driver gives at every input. The SRAM has a Liberty view
 at the typical corner only, and the block's constraints stand it in at
 both corners with derates of 0.90 and 1.10, so every arc through an SRAM is
 an estimate.
 
+The models carry the block's derates. Every setup and hold arc is timed
+with the SDC's derates (5% OCV, and the SRAM derates above) and written as
+it is. The clock-to-output arcs are written divided by the SDC's global
+derate, so **the top must derate each ec_thp instance by the same global
+derate as its own cells** (``set_timing_derate -early 0.95`` and
+``-late 1.05``, as the block's SDC has them); the product is then the
+block's own figure. A top that leaves the model instances underated reads
+clock-to-output about 5% early at SS and late at FF. The SS model keeps
+the latest clock-to-output of each output, and the FF model the earliest,
+since the top reads that one for hold.
+
 The views check (``make check-views``) holds the views to each other and
 to the routed block. All five views name the same 191 signal pins with the
-same directions and widths, the LEF is the size of the die, and each model
-in a one-instance wrapper with the func port budgets gives the same sign
-of setup slack (SS) and hold slack (FF) at every port as the block's own
-timing. Its clock-to-output delays lie within 5% of the block's (10 ps at
-the least). Three limits of the models are known:
+same directions and widths, and the LEF is the size of the die. Each model
+is then timed in a one-instance wrapper with the func port budgets, and
+every arc (input setup at SS, input hold at FF, clock-to-output at both)
+is compared with the block's own timing of the same arc. The tolerance,
+set before any figure was seen, is at most 5 ps optimistic and at most
+20 ps pessimistic. On release 1.1:
 
-- Hold slack seen through the FF model is 4 to 11 ps better than the
-  block's own at every port (``pcs_sym`` the most), because the model
-  keeps one clock-to-output figure for each output, the latest, and its
-  arcs are not derated. The block's smallest hold slack at a port is 21 ps
-  (``haddr``), so the top should keep about 11 ps of hold margin at the
-  block's pins.
-- An output whose last wire is long is the furthest off: ``dac_sample[6]``,
-  with 38 ps of wire after its port buffer, is 13 ps (4.2%) early in the FF
-  model.
-- Setup slack at the inputs seen through the SS model is 23 to 38 ps
-  better than the block's own, for the same reason. ``rst_n`` has a setup
-  arc against ``clk`` from its bound in the SDC.
+=========================== ====== ===== ==================================
+arcs                        corner count model optimistic by (ps)
+=========================== ====== ===== ==================================
+input setup                 SS     208   -0.1 (``rst_n`` fall) to 2.8
+                                         (``hwdata[9]`` rise)
+clock-to-output             SS     162   -0.9 to -0.2
+input hold                  FF     206   -0.7 to 0.3
+clock-to-output             FF     162   1.1 to 1.5
+=========================== ====== ===== ==================================
+
+A negative figure is pessimistic. The 1.0 models were 19.6 to 37.4 ps
+optimistic in input setup and 3.7 to 12.3 ps in hold, because the
+derates were left out and the clock latency was taken off the ``rst_n``
+bound; those limits are gone. ``rst_n`` has a setup arc against ``clk``
+from its bound in the SDC. Flat timing at the top reads hold inside a
+block a few ps worse than the block alone (the kit's closing notes give 4
+to 6 ps); the block's hold repair keeps 10 ps at FF, and the smallest hold
+slack at a port is 9.9 ps (``scan_in``) and 11.0 ps (``haddr``).

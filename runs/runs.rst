@@ -18,6 +18,7 @@ same, after the routed ECO    GDS, sign-off    +119     0         +18 (5)   0   
 4:3 die, reset synchroniser   GDS, sign-off    +107     0         +16.7 (6) 0          0     7,632      signoff_closing.rst
 closing run, fresh clone      GDS, release     +107     0         +16.7 (7) 0          0     7,632      signoff_closing.rst
 1.1 closing attempt           routed ECO       (8)                                                      closing_1_1_attempt.rst
+1.1 release, fresh clone      GDS, release     +29.9    0         +9.9 (9)  0          0     7,238      release_1_1.rst
 ============================= ================ ======== ========= ========= ========== ===== ========== =========================
 
 (1) Ideal clocks, before the tree and hold repair: SRAM read-address pins
@@ -42,3 +43,8 @@ release commit. Every sign-off check passes, and so does the release run.
 
 (8) Release 1.1 from a fresh clone. The routed ECO left 32 nets of its new
 hold cells unrouted, so there is no final layout and no sign-off figure.
+
+(9) func at FF, the scan input of a head-line register. Release 1.1 from a
+fresh clone at commit e7b2e73: SRAM clock gates, hold repair to 10 ps with
+hold cells, SLVT cells changed to LVT in the routed ECO down to a 30 ps
+setup floor. Every sign-off check passes, and so does the release run.

@@ -129,9 +129,10 @@ too::
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS ec_thp: 31 passed; not applicable: frozen, antenna, levels
 
-Its figures equal those of the closing run. Commit 62e0ff3 is release 1.0
-and carries the tag ``v1.0``. The commits after it change only documents
-and records.
+Its figures equal those of the closing run. Commit 62e0ff3 is release 1.0.
+The commits after it change only documents and records. (This record said
+at first that the commit carries the tag ``v1.0``; the repository holds no
+tag, and releases are named by commit in the README.)
 
 What was not run: the views are checked by the project's own script, which
 compares them with the block's timing in the same session, and sign-off

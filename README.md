@@ -11,7 +11,8 @@ reads the taps back.
 
 ![Routed design](runs/routed_layout.png)
 
-The picture shows the routed design's cells: the SRAM copies (grey) stand
+The picture shows the routed cells of release 1.1 (the release build of
+commit e7b2e73, drawn by scripts/layout_picture.py): the SRAM copies (grey) stand
 against the north and south edges of a central band, and the hatched
 strips are the soft blockages over their channels. Flops are orange,
 logic blue and buffers green.
@@ -21,54 +22,68 @@ logic blue and buffers green.
 | release | commit | run record |
 |---|---|---|
 | 1.0 | 62e0ff3 | runs/signoff_closing.rst |
+| 1.1 | e7b2e73 | runs/release_1_1.rst |
 
 Releases are named by commit. The repository holds no release tags.
 
-From a fresh clone of commit 62e0ff3, beside the locked limits, `make signoff`
-built the design to GDS, passed the project's own checks and the views check,
-and ended in SIGNOFF PASS with the locked limits compared and `signoff/pending`
-empty. `signoff run signoff/ec_thp.toml --release` on the same layout then
-passed too (runs/signoff_closing.rst). The figures below are those of 1.0.
+Each release was built from a fresh clone of its commit beside the locked
+limits, with `build/` linked to an empty folder: `make signoff` built the
+design to GDS, passed the project's own checks and the views check, and
+ended in SIGNOFF PASS with the locked limits (and the locked bench) compared
+and `signoff/pending` empty. `signoff run signoff/ec_thp.toml --release` on
+the same layout then passed too. The figures below are those of 1.1.
 
-Release 1.1 (power and area recovery, stricter timing models) is in work on
-main and has no signed-off layout yet. Its changes are in the plan and the
-review table: SRAM clock gates, hold repair to 10 ps with the platform's
-hold cells, SLVT recovery in the routed ECO, port buffers beside their pins,
-and timing models that carry the sign-off derates. runs/measure_1_0.rst
-measures what 1.0 spends. The closing attempt of 1.1 stopped in the routed
-ECO, where the detailed router left 32 of the new hold-buffer nets open
-(see Status).
+Release 1.1 keeps the outline, pins, power grid and every target of 1.0
+and spends less: each SRAM clock pin is gated by its port's enable, hold is
+repaired to 10 ps with the platform's hold cells, the routed ECO changes
+SLVT cells to LVT wherever setup keeps 30 ps, and the port buffers stand
+beside their pins. Its timing models carry the sign-off derates and are
+checked arc by arc. runs/measure_1_0.rst measured what 1.0 spent, and
+runs/release_1_1.rst has the before-and-after table.
 
 The RTL was frozen at commit 826abfd. One change followed, with a review
 as its reason: the reset synchroniser takes both edges of `rst_n` through
 plain flops (commit 626ca6b). Release 1.1 adds SRAM clock gates, with the
-power record of 1.0 as its reason. The outline is the frozen area at 4:3,
+power record of 1.0 as its reason (commit 229d501). The outline is the frozen area at 4:3,
 167.067 x 125.300 um (20,933.5 um2), at 46% starting utilization.
 
 ## Targets
 
-| target | limit | measured |
-|---|---|---|
-| clk setup at SS 0.63 V 100 C, 5% OCV | 0 ps slack at 1.25 ns | +107 ps (func) |
-| hold at SS, TT and FF | 0 ps | +16.7, +20.1, +17.4 ps (func and shift) |
-| throughput, transmit and receive | 2.0 a cycle each | 2.0 and 2.0 (bench, `+test=workload`) |
-| port budgets (PCS, ADC, error, DAC, FFE, AHB) | as the specification | met (sign-off slack, port skew 23 ps) |
-| clk insertion delay | at most 350 ps | 333 ps SS, 214 ps FF |
-| clk skew | at most 80 ps | 57 ps SS, 42 ps FF |
-| slew, data and clock pins | 320 ps, 60 ps at TT | met (clock pins 22 ps) |
-| SLVT share of cells | at most 28% | 17.4% |
-| signal layers | M1 to M7 | M2 to M7, nothing on M8 or M9 |
-| static IR drop per rail, SRAMs at 1.5 mW | at most 3% | 2.61% |
-| outline | 4:3, at most 20,935 um2 | 167.067 x 125.300 um, 20,933.5 um2 |
-| utilization at the floorplan | 46% | 45.96% (48.6% after routing) |
-| cells | about 50,000 (ceiling 100,000) | 61,783 placed, 52,592 logic cells |
-| DRC and LVS | no error beyond a stock block's | pass |
+| target | limit | 1.1 | 1.0 |
+|---|---|---|---|
+| clk setup at SS 0.63 V 100 C, 5% OCV | 0 ps slack at 1.25 ns | +29.9 ps (func) | +107 ps |
+| hold at SS, TT and FF | 0 ps | +23.3, +16.3, +9.9 ps (func and shift) | +16.7, +20.1, +17.4 ps |
+| throughput, transmit and receive | 2.0 a cycle each | 2.0 and 2.0 (bench, `+test=workload`) | same |
+| port budgets (PCS, ADC, error, DAC, FFE, AHB) | as the specification | met (sign-off slack, port skew 28 ps) | met (23 ps) |
+| clk insertion delay | at most 350 ps | 329 ps SS, 221 ps FF | 333, 214 ps |
+| clk skew | at most 80 ps | 51 ps SS, 47 ps FF | 57, 42 ps |
+| slew, data and clock pins | 320 ps, 60 ps at TT | met (clock pins 26 ps at TT, SRAM pins included) | met |
+| SLVT share of cells | at most 28% | 0.32% | 17.4% |
+| signal layers | M1 to M7 | M2 to M7, nothing on M8 or M9 | same |
+| static IR drop per rail, SRAMs at 1.5 mW | at most 3% | 1.72% | 2.61% |
+| outline | 4:3, at most 20,935 um2 | 167.067 x 125.300 um, 20,933.5 um2 | same |
+| utilization at the floorplan | 46% | 45.6% (46.6% after routing) | 45.96% (48.6%) |
+| cells | about 50,000 (ceiling 100,000) | 56,383 placed, 52,114 logic cells | 61,783, 52,592 |
+| DRC and LVS | no error beyond a stock block's | pass | pass |
 
-Every figure comes from the closing run at commit 62e0ff3
-(runs/signoff_closing.rst). Paths through an SRAM rest on its typical-only
-Liberty view, derated at SS and FF, and are estimates, and so is the power
-of 67.6 mW on the sustained workload. The design has one level, so flat
-timing across a hierarchy does not apply.
+The release targets of 1.1 are its own, not the specification's. The first
+three are goals in signoff/ec_thp.toml, and the project's own scripts hold
+the other two (`make check-hold-buffers`, `make check-slvt`):
+
+| release target | 1.0 | 1.1 target | 1.1 |
+|---|---|---|---|
+| hold buffers on the routed block | 6,147 | at most 2,500 | 1,171 |
+| cell_area_um2 | 7,632 | at most 7,300 | 7,237.7 |
+| SLVT share of cells | 17.4% | at most 10% | 0.32% |
+| power_mw, sustained workload | 67.6 | at most 66.0 | 49.5 |
+| hold slack at SS and FF | +16.7 / +17.4 ps | at least +6 ps | +23.3 / +9.9 ps |
+
+The 1.1 figures come from the release run of commit e7b2e73
+(runs/release_1_1.rst), the 1.0 figures from runs/signoff_closing.rst.
+The 1.0 hold-buffer count is that of its layout (runs/measure_1_0.rst).
+Paths through an SRAM rest on its typical-only Liberty view, derated at SS
+and FF, and are estimates, and so is the power on the sustained workload.
+The design has one level, so flat timing across a hierarchy does not apply.
 
 ## Status
 
@@ -77,24 +92,24 @@ clone on the frozen outline; the review cases S3 and S4
 (doc/design_review.rst); the hand-off views, judged by `[[rebuilt]]` and
 the views check; a planted fault for each of the project's own checks.
 
-Open on main (release 1.1):
+Closed for 1.1: every release target above, with every 1.0 target still
+met on the same outline; review finding 1 (the timing models carry the
+derates, and the views check bounds every arc of both models to 5 ps
+optimistic, with a planted fault); finding 2 (releases by commit, no tag
+claimed); finding 3 (the drc check drawn with three more seeds on the
+release layout, runs/release_1_1.rst); the review rows U1 to U14 of the
+SRAM clock gates, with routed figures.
 
-- `make signoff` stops in the routed ECO. On the closing attempt from a
-  fresh clone of commit 229d501 (build resumed at 4015fe7 from the ECO),
-  the ECO changed 7,676 of 7,856 SLVT cells to LVT with 30.2 ps of setup
-  left at SS (flow constraints), repaired hold to 10 ps with 77 HB2 cells,
-  and routed with no violation, but 32 nets from the hold cells to their
-  endpoints (`eco_hold_net_*`) stayed unrouted after a second router pass.
-  The cause is not found yet.
-- The committed views and runs/signoff.csv are still those of 1.0, so
-  `[[rebuilt]]` and `record` will fail on a 1.1 layout until they are
-  renewed from it.
-- The release targets of 1.1 (cell area, power, hold slack, hold buffers,
-  SLVT share) have no routed figure. The tree stage of the closing attempt
-  put in 1,043 hold buffers (6,113 in 1.0).
-- Known limits of 1.0 that stay: the SRAM timing and power are estimates
-  from a typical-only view; four mutants survive that no port shows
-  (doc/verification.rst); there is no at-speed capture mode.
+Open, and known limits:
+
+- The SRAM timing and power are estimates from a typical-only view.
+- Four mutants survive that no port shows, one of them the always-open SRAM
+  read gate, which only power shows (doc/verification.rst).
+- There is no at-speed capture mode.
+- Setup slack at SS is now +29.9 ps, where 1.0 kept +107 ps: the routed ECO
+  spends the rest on LVT cells, down to its 30 ps floor. `pcs_*` input
+  setup at SS is 129 ps (1.0 253 ps), because the port buffers now stand
+  beside their pins.
 
 ## Hand-off
 
@@ -133,6 +148,7 @@ on the placed database, and the floorplan check. `make signoff` builds the
 whole flow to GDS with the routed ECO, runs the project's own checks (clock
 insertion and skew, signal layers, SLVT share, scan shift and the
 four-state reset simulation), writes and checks the views and runs
-`signoff run signoff/ec_thp.toml`. It takes about an hour and a half on 8 threads
-and runs outside CI. doc/verification.rst lists the bench runs
+`signoff run signoff/ec_thp.toml`. It takes about two hours on 8 threads
+and runs outside CI. `make measure` then groups the power and the hold
+buffers of the layout and compares the flow's hold figures with sign-off's. doc/verification.rst lists the bench runs
 and the limits of the checks.
