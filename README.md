@@ -29,8 +29,8 @@ Releases are named by commit. The repository holds no release tags.
 Each release was built from a fresh clone of its commit beside the locked
 limits, with `build/` linked to an empty folder: `make signoff` built the
 design to GDS, passed the project's own checks and the views check, and
-ended in SIGNOFF PASS with the locked limits (and the locked bench) compared
-and `signoff/pending` empty. `signoff run signoff/ec_thp.toml --release` on
+ended in SIGNOFF PASS with the locked files compared (the limits; for 1.1
+also the bench and the reference model) and `signoff/pending` empty. `signoff run signoff/ec_thp.toml --release` on
 the same layout then passed too. The figures below are those of 1.1.
 
 Release 1.1 keeps the outline, pins, power grid and every target of 1.0
@@ -44,8 +44,9 @@ runs/release_1_1.rst has the before-and-after table.
 The RTL was frozen at commit 826abfd. One change followed, with a review
 as its reason: the reset synchroniser takes both edges of `rst_n` through
 plain flops (commit 626ca6b). Release 1.1 adds SRAM clock gates, with the
-power record of 1.0 as its reason (commit 229d501). The outline is the frozen area at 4:3,
-167.067 x 125.300 um (20,933.5 um2), at 46% starting utilization.
+power record of 1.0 as its reason (commit 229d501). The outline is the
+frozen area at 4:3, 167.067 x 125.300 um (20,933.5 um2), at 46% starting
+utilization.
 
 ## Targets
 
@@ -66,9 +67,10 @@ power record of 1.0 as its reason (commit 229d501). The outline is the frozen ar
 | cells | about 50,000 (ceiling 100,000) | 56,383 placed, 52,114 logic cells | 61,783, 52,592 |
 | DRC and LVS | no error beyond a stock block's | pass | pass |
 
-The release targets of 1.1 are its own, not the specification's. The first
-three are goals in signoff/ec_thp.toml, and the project's own scripts hold
-the other two (`make check-hold-buffers`, `make check-slvt`):
+The release targets of 1.1 are its own, not the specification's. Cell
+area, power and hold slack are goals in signoff/ec_thp.toml, and the
+project's own scripts hold the hold-buffer count and the SLVT share
+(`make check-hold-buffers`, `make check-slvt`):
 
 | release target | 1.0 | 1.1 target | 1.1 |
 |---|---|---|---|
