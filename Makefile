@@ -76,8 +76,8 @@ $(eval $(call stage,final,eco,$(FINAL_INPUTS),$(ORFS) do-finish do-gds,$(RESULTS
 flow: final check-floorplan
 
 # the project's checks on the final layout
-.PHONY: check-final check-clock check-layers check-slvt check-hold-buffers check-scan check-4state
-check-final: check-clock check-layers check-slvt check-hold-buffers check-scan check-4state
+.PHONY: check-final check-clock check-layers check-slvt check-hold-buffers check-scan check-4state check-unit
+check-final: check-clock check-layers check-slvt check-hold-buffers check-scan check-4state check-unit
 
 check-clock: final
 	$(ORFS) vars >/dev/null
@@ -102,6 +102,10 @@ check-scan: final
 # An RTL change would otherwise send every stage round again first.
 check-4state:
 	scripts/sim_4state.sh
+
+# unit benches of the modules whose mutants no port shows
+check-unit:
+	scripts/unit_tests.sh
 
 # hand-off views for the top: GDS, LEF, SS and FF timing models, the
 # scan-inserted netlist, SPEF, and the SDC of each mode
@@ -178,4 +182,5 @@ clean-flow:
 .PHONY: ci
 ci:
 	signoff run signoff/ec_thp.toml -j $(FLOW_THREADS) --only lock,design,bench,coverage,mutants
+	$(MAKE) check-unit
 	$(MAKE) ci-flow early

@@ -98,28 +98,52 @@ Mutants that survive
 Four drawn mutants survive (29 of 30 over all modules and 17 of 20 in
 control logic are caught). Each was run again against every run of the
 bench. None of them changes anything that the interface lets a port show,
-for the reasons below, so they stand as known limits of a port-level
-bench. The bench is locked for release 1.1, so no run was added for them.
+for the reasons below, so the port-level bench can't catch them. The bench
+is locked for release 1.1, so each got a unit bench of its own module
+instead (``scripts/unit_tests.sh``, ``make check-unit``, the benches in
+tests/unit). A unit bench checks what the module itself must do and may
+look at its internal signals. Sign-off's mutants check still runs the
+locked bench alone, so its figures above do not change.
 
-===================================================== ==========================================
-mutant                                                why no port shows it
-===================================================== ==========================================
-reset of the history write flag lost (echo_history)   the extra write after a reset goes into the
-                                                      slot of a pair from before the reset, which
-                                                      reads as zero and is rewritten before any
-                                                      window reaches it
-readback capture ignores its acknowledge (cfg_cdc)    the word is captured twice, one clk cycle
-                                                      apart, and both fall inside the window that
-                                                      the interface allows for a readback
-holding copy reloads on every hclk edge (cfg_cdc)     the clk side takes the copy within three clk
-                                                      edges, before the next hclk edge, at the
-                                                      specified clock periods
-SRAM read clock gate always open (clock_gate in       the macro then reads on every edge, and the
-sram_2p_64x64)                                        wrapper still takes its output only in the
-                                                      cycle after an enabled read, so only power
-                                                      changes. Sign-off's power goal on the layout
-                                                      is the check that would show it.
-===================================================== ==========================================
+===================================================== ========================================== ========================================
+mutant                                                why no port shows it                       unit bench that catches it
+===================================================== ========================================== ========================================
+reset of the history write flag lost (echo_history)   the extra write after a reset goes into    ``history_reset``: no SRAM write in a
+                                                      the slot of a pair from before the reset,  cycle after an edge with ``rst_n`` low,
+                                                      which reads as zero and is rewritten       with an advance ending at the reset edge
+                                                      before any window reaches it               in 36 of 48 resets
+readback capture ignores its acknowledge (cfg_cdc)    the word is captured twice, one clk cycle  ``readback_capture``: one capture a
+                                                      apart, and both fall inside the window     read, and ``rb_hold`` unchanged while
+                                                      that the interface allows for a readback   ``rb_ack`` is high
+holding copy reloads on every hclk edge (cfg_cdc)     the clk side takes the copy within three   ``config_hold``: ``hold`` unchanged at
+                                                      clk edges, before the next hclk edge, at   every hclk edge while a transfer is in
+                                                      the specified clock periods                flight
+SRAM read clock gate always open (clock_gate in       the macro then reads on every edge, and    ``sram_read_gate``: the macro's read
+sram_2p_64x64)                                        the wrapper still takes its output only    clock rises only in cycles with
+                                                      in the cycle after an enabled read, so     ``read_enable`` high, and its write
+                                                      only power changes                         clock only with ``write_enable`` high
+===================================================== ========================================== ========================================
+
+Each mutant is written as a patch (tests/cases/unit_*.patch), and each is
+a ``[[fault]]`` of the sign-off configuration, so every sign-off run sees
+its bench fail on it. Run by hand, each patch failed its own bench and
+none of the others::
+
+    FAIL unit history_reset: 36 SRAM writes in 769 cycles after a reset edge (48 resets, 36 of them on an advance)
+    FAIL unit readback_capture: 240 of 240 reads captured other than once, 0 unanswered
+    FAIL unit config_hold: hold changed at 201 of 635 and 257 of 731 hclk edges in flight (clk 1.25 and 6.25 ns)
+    FAIL unit sram_read_gate: rclk rose 1181 times in cycles with read_enable low and missed 0 reads (1908 read cycles of 3089)
+
+The patches are close to the drawn mutants but are not the sign-off
+tool's own mutations. The read-gate patch gives ``u_read_gate`` a copy of
+the clock gate whose latch is tied to 1, and leaves every other gate as it
+is. The history bench shows its mutant only when an advance ends exactly
+at the first reset edge, which it drives on purpose. ``config_hold``
+treats ``cfg_req | cfg_ack_hclk`` as the handshake being busy, and it also
+runs a phase with clk at 6.25 ns, slower than hclk and outside the
+specified periods. At the specified periods only its ``hold`` check
+catches the mutant. The benches use fixed stimulus and name internal
+signals, so a renamed signal stops the build rather than passing.
 
 Other checks
 ------------
@@ -133,6 +157,9 @@ scripts/sim_4state.sh            four-state power-up simulation in Icarus: no
                                  output is X or Z once the resets have reached
                                  it (clk ports from the third clk edge, hclk
                                  ports from the first hclk edge)
+scripts/unit_tests.sh            unit benches of echo_history, cfg_cdc and
+                                 sram_2p_64x64 in Icarus, one for each
+                                 mutant that survives the port-level bench
 scripts/scan_shift.sh            a shift through every scan chain of a netlist
 scripts/check_slvt.tcl           SLVT share of the standard cells, at most 10%
                                  (the specification's 28% is a hard limit)

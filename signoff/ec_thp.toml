@@ -214,6 +214,30 @@ command = "make check-4state"
 says = "output samples X, Z or off their reset value"
 
 [[fault]]
+name = "unit_history_reset"
+build = "patch -p1 --quiet -i tests/cases/unit_history_reset.patch"
+command = "make check-unit"
+says = "FAIL unit history_reset: 36 SRAM writes"
+
+[[fault]]
+name = "unit_readback_capture"
+build = "patch -p1 --quiet -i tests/cases/unit_readback_capture.patch"
+command = "make check-unit"
+says = "FAIL unit readback_capture: 240 of 240 reads captured other than once"
+
+[[fault]]
+name = "unit_config_hold"
+build = "patch -p1 --quiet -i tests/cases/unit_config_hold.patch"
+command = "make check-unit"
+says = "FAIL unit config_hold: hold changed"
+
+[[fault]]
+name = "unit_sram_read_gate"
+build = "patch -p1 --quiet -i tests/cases/unit_sram_read_gate.patch"
+command = "make check-unit"
+says = "FAIL unit sram_read_gate: rclk rose 1181 times in cycles with read_enable low"
+
+[[fault]]
 name = "floorplan_tall_die"
 build = "ODB=build/flow/results/asap7/ec_thp/base/2_floorplan.odb openroad -exit -no_init -no_splash tests/cases/floorplan_tall_die.tcl"
 command = "make check-floorplan"

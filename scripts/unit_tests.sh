@@ -1,0 +1,79 @@
+#!/bin/bash
+# Unit benches of single modules in Icarus: scripts/unit_tests.sh [case.patch]
+# A patch is applied to a copy of rtl/, tb/ and tests/ in build/checks/unit, never to the tree itself.
+set -u
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+work=$root/build/checks/unit
+rm -rf "$work"
+mkdir -p "$work"
+
+fail() {
+  echo "FAIL unit: $*"
+  exit 1
+}
+
+for tool in iverilog vvp patch timeout; do
+  command -v $tool >/dev/null || fail "no $tool"
+done
+
+# sources, with a case applied to a copy
+source_root=$root
+if [ $# -gt 0 ]; then
+  [ -f "$1" ] || fail "no patch $1"
+  patch_file=$(realpath "$1")
+  source_root=$work/copy
+  mkdir -p "$source_root"
+  cp -r "$root/rtl" "$root/tb" "$root/tests" "$source_root/"
+  (cd "$source_root" && patch -p1 --batch --quiet < "$patch_file") || fail "patch $1 does not apply"
+  echo "unit: RTL with $1 applied, in $source_root"
+fi
+
+# benches and the sources each reads
+declare -A sources=(
+  [history_reset]="rtl/clock_gate.sv rtl/sram_2p_64x64.sv tb/fakeregfile_64x64.sv rtl/echo_history.sv"
+  [readback_capture]="rtl/ec_thp_pkg.sv rtl/sync_2ff.sv rtl/cfg_cdc.sv"
+  [config_hold]="rtl/ec_thp_pkg.sv rtl/sync_2ff.sv rtl/cfg_cdc.sv"
+  [sram_read_gate]="rtl/clock_gate.sv rtl/sram_2p_64x64.sv tb/fakeregfile_64x64.sv"
+)
+benches="history_reset readback_capture config_hold sram_read_gate"
+for bench in $benches; do
+  for file in ${sources[$bench]} tests/unit/${bench}_tb.sv; do
+    [ -f "$source_root/$file" ] || fail "missing $file"
+  done
+done
+
+# build and run each bench
+# A bench that can't be built or run counts as failed like one that prints
+# FAIL, and the others still run, so a case shows which bench caught it.
+failed=""
+for bench in $benches; do
+  echo "unit: $bench"
+  (cd "$source_root" && iverilog -g2012 -o "$work/$bench.vvp" -s ${bench}_tb \
+    ${sources[$bench]} tests/unit/${bench}_tb.sv) > "$work/$bench.build.log" 2>&1
+  if [ $? -ne 0 ]; then
+    tail -20 "$work/$bench.build.log"
+    echo "FAIL unit: $bench: iverilog failed, see $work/$bench.build.log"
+    failed="$failed $bench"
+    continue
+  fi
+
+  timeout 60 vvp -n "$work/$bench.vvp" > "$work/$bench.log" 2>&1
+  status=$?
+  cat "$work/$bench.log"
+  if [ $status -eq 124 ]; then
+    echo "FAIL unit: $bench: no end within 60 s"
+    failed="$failed $bench"
+  elif [ $status -ne 0 ]; then
+    echo "FAIL unit: $bench: vvp ended with status $status"
+    failed="$failed $bench"
+  elif grep -q '^FAIL unit' "$work/$bench.log"; then
+    failed="$failed $bench"
+  elif ! grep -q "^PASS unit $bench:" "$work/$bench.log"; then
+    echo "FAIL unit: $bench: no verdict in the log"
+    failed="$failed $bench"
+  fi
+done
+
+[ -z "$failed" ] || fail "failed:$failed"
+echo "PASS unit: $(echo $benches | wc -w) benches"
