@@ -170,7 +170,9 @@ Measured breakdowns
 -------------------
 
 ``make measure`` ran on the release layout and its sign-off run, with the
-scripts of runs/measure_1_0.rst unchanged. Its tables, as
+scripts of runs/measure_1_0.rst. Their hold group now also takes the
+routed ECO's ``eco_hold_buffer_<number>`` cells, which the 1.0 layout does
+not have, so the 1.0 tables stand. Its tables, as
 ``scripts/measure/tables.py`` printed them:
 
 Power by group (mW)
@@ -180,8 +182,8 @@ group                               cells  internal switching leakage total
 =================================== ====== ======== ========= ======= ======
 clock network                       917    2.054    1.639     0.002   3.695
 registers                           4227   4.196    0.635     0.011   4.842
-combinational (no hold buffers)     136685 4.610    5.491     0.017   10.119
-hold buffers                        1094   0.049    0.041     0.000   0.091
+combinational (no hold buffers)     136608 4.607    5.488     0.017   10.113
+hold buffers                        1171   0.053    0.044     0.000   0.097
 SRAMs (Liberty)                     8      17.667   0.008     1.031   18.706
 total (Liberty)                     142931 28.576   7.814     1.062   37.452
 SRAMs, stated power (1.5 mW a copy) 8                                 12.000
@@ -193,29 +195,29 @@ Hold buffers by the endpoint they serve
 ================== ============ ================================== ================ =================================
 class              hold buffers of them also serving another class endpoints served of them without a func hold check
 ================== ============ ================================== ================ =================================
-SRAM input pin     88           23                                 1127             0
-scan input (SI)    898          54                                 918              0
+SRAM input pin     89           23                                 1127             0
+scan input (SI)    967          54                                 987              0
 from an input port 60           7                                  61               2
-flop D / other     48           0                                  120              0
+flop D / other     55           0                                  127              0
 ================== ============ ================================== ================ =================================
 
-by endpoint class: scan 844, sram 65, scan+other 54, port 53, other 48, sram+scan 22, port+other 7, sram+scan+other 1
+by endpoint class: scan 913, sram 66, other 55, scan+other 54, port 53, sram+scan 22, port+other 7, sram+scan+other 1
 hold buffers whose chain passes a logic gate before its endpoints: 56
-hold buffers in all: 1094
+hold buffers in all: 1171
 
 Clock arrivals and slack of the endpoints served (ps)
 
 ================== ====== ================================ =========== ============ ================ ============= ============
 class              corner capture - launch, median (range) worst slack median slack bypassed, median bypassed, min bypassed < 0
 ================== ====== ================================ =========== ============ ================ ============= ============
-SRAM input pin     SS     49 (26 .. 84)                    83.8        212          165              -31           5 of 1127
+SRAM input pin     SS     49 (26 .. 84)                    83.8        212          165              -31           6 of 1127
 SRAM input pin     FF     34 (14 .. 60)                    10.5        73           54               -62           233 of 1127
-scan input (SI)    SS     45 (10 .. 80)                    39.3        113          35               -38           68 of 918
-scan input (SI)    FF     27 (6 .. 61)                     9.9         47           9                -51           221 of 918
+scan input (SI)    SS     45 (10 .. 80)                    39.3        111          36               -38           68 of 987
+scan input (SI)    FF     27 (6 .. 61)                     9.9         46           9                -51           222 of 987
 from an input port SS     29 (17 .. 37)                    55.0        90           87               53            0 of 59
 from an input port FF     19 (7 .. 28)                     22.3        38           36               15            0 of 59
-flop D / other     SS     43 (-13 .. 77)                   57.6        109          34               -15           18 of 120
-flop D / other     FF     24 (-6 .. 46)                    14.2        44           7                -22           32 of 120
+flop D / other     SS     43 (-13 .. 77)                   57.6        109          35               -15           18 of 127
+flop D / other     FF     25 (-6 .. 46)                    14.2        43           7                -22           32 of 127
 ================== ====== ================================ =========== ============ ================ ============= ============
 
 15 worst hold endpoints at SS (ps)
@@ -276,14 +278,45 @@ FF     routed ECO 200   0       +0.0 +2.3  -0.3 2   0   0
 margin on the GRT figure: 6 + max(0, +22.7) = 28.7 ps
 margin on the routed ECO figure: 6 + max(0, +2.3) = 8.3 ps
 
-The hold group counts the resizer's ``hold<number>`` cells only. The 77
-ECO hold cells (``eco_hold_buffer_*``) are in the combinational group, and
-the combinational count holds the fillers, decaps and taps, which draw no
+The hold group counts the resizer's ``hold<number>`` cells and the 77 ECO
+hold cells, 1,171 in all, as the hold-buffer check does. The
+combinational count holds the fillers, decaps and taps, which draw no
 power. The clock network has 917 cells (1.0: 890), the 16 SRAM clock
 gates among them, and takes 3.69 mW (1.0: 3.72). The routed ECO reads hold within 2.3 ps of sign-off's at FF
 over the 200 worst endpoints, and global routing up to 22.7 ps
 optimistic, which the 10 ps margin of the tree stage does not cover: the
 ECO mended the 77 endpoints that came out under 10 ps.
+
+Recovery candidates
+-------------------
+
+Five ways to take back area and power were considered. Three were built
+into the release and two were not tried, because the targets were met
+without them and the tables above bound what they could still save.
+
+=============================== ========= ==================================================
+candidate                       outcome   figures
+=============================== ========= ==================================================
+hold cells HB1 to HB4 in place  kept      1,042 HB4 and 77 HB2 cells, where 1.0 placed 6,146
+of buffer chains                          BUFx2 cells
+repair margin from the measured kept      10 ps at the tree stage, and the routed ECO to 10 ps
+correlation                               (its reading within 2.3 ps of sign-off's); hold
+                                          +23.3 / +9.9 ps at SS / FF
+SLVT to LVT, scripted in the    kept      7,676 of 7,856 SLVT cells changed, SLVT share
+routed ECO                                0.32%, setup at SS stopped at the 30 ps floor
+a deliberate skew at each SRAM  not tried the SRAM clock gates already put each SRAM pin on
+clock pin                                 its nearest leaf's feed, and the SRAM input pins
+                                          keep 89 hold buffers (about 9 um2, 1.0: 418)
+scan chain order within a leaf  not tried scan inputs keep 967 hold buffers (about 96 um2,
+                                          1.0: 5,349), and all 1,171 hold buffers draw
+                                          0.097 mW
+=============================== ========= ==================================================
+
+The two untried candidates could save at most the area of the buffers
+in their class, about 100 um2 of the 7,237.7 um2, and almost no power.
+A new scan order or clock skew would also need a review of its own before
+a layout, as the SRAM clock gates had, so both are left for a release that
+needs the area.
 
 Review findings of 1.0
 ----------------------
@@ -334,18 +367,41 @@ Review findings of 1.0
        windows drawn by more than one run: 62
        windows drawn in all: 112 of 221
 
-   The other 109 windows have never been checked by the deck on this
-   layout.
+   Nine more runs after the release, with S = 4 to 12 on the same layout
+   and the same command, each took 295 to 324 s and passed. With them the
+   deck has run on 153 of the 221 windows::
+
+       windows drawn by more than one run: 134
+       windows drawn in all: 153 of 221
+       row 12  . . . . . . . . . . . . 3 2 2 . .
+       row 11  . . . . . . 2 . . . 6 1 1 4 1 . .
+       row 10  6 4 . 2 . 1 7 . . . 5 1 2 4 1 1 3
+       row  9  1 2 1 2 8 7 8 2 5 5 9 3 8 1 3 7 3
+       row  8  4 2 5 6 6 5 8 4 4 3 5 7 4 4 4 2 2
+       row  7  3 2 2 6 5 8 3 3 6 7 3 8 7 3 2 6 2
+       row  6  6 5 4 3 3 5 5 8 8 6 7 4 5 9 4 5 5
+       row  5  6 9 4 6 7 5 6 5 5 5 3 6 5 7 6 2 1
+       row  4  4 1 4 4 2 1 1 7 5 3 2 3 3 5 2 5 1
+       row  3  3 3 3 5 8 4 4 2 4 4 6 5 2 5 7 8 3
+       row  2  1 5 1 . . 1 4 . . . 6 4 2 2 2 3 .
+       row  1  . . . . . 1 3 . . . . . . . . . .
+       row  0  . . . . . . . . . . . . . . . . .
+
+   The map counts the runs that drew each 10 um window, north row first.
+   The 68 windows that no run drew lie in the north and south strips,
+   where the SRAMs stand and the rows hold few cells besides fill, and no
+   run drew a window of row 0. The draw favours the dense core, so more
+   seeds add few new windows there (seeds 4 to 12 added 41). These 68
+   windows have never been checked by the deck on this layout.
 
 What was not run
 ----------------
 
-- The deck has not run on 109 of the 221 windows (above).
+- The deck has not run on 68 of the 221 windows (above), all in the
+  north and south strips.
 - The views are judged by the project's own check only; sign-off has no
   check of its own for a block's views.
 - The SRAM paths and power rest on a typical-only Liberty view with derates
   and stated power, so they are estimates, as in 1.0.
 - Commit 62e0ff3 (release 1.0) is unchanged in the history and its
   files are as they were, but it was not rebuilt in this release's work.
-- ``make measure`` reads the sign-off run's files; its hold group leaves out
-  the ECO's hold cells, as said above.

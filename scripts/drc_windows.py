@@ -48,3 +48,11 @@ for out in sys.argv[1:]:
 shared = sum(1 for runs in union.values() if len(runs) > 1)
 print(f"windows drawn by more than one run: {shared}")
 print(f"windows drawn in all: {len(union)} of {columns * rows}")
+
+# map of the die, north row first: number of runs that drew each window, . for none
+for row in reversed(range(rows)):
+    cells = []
+    for column in range(columns):
+        count = len(union.get((column, row), []))
+        cells.append("." if count == 0 else str(min(count, 9)))
+    print(f"row {row:2d}  " + " ".join(cells))

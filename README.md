@@ -99,14 +99,19 @@ met on the same outline; review finding 1 (the timing models carry the
 derates, and the views check bounds every arc of both models to 5 ps
 optimistic, with a planted fault); finding 2 (releases by commit, no tag
 claimed); finding 3 (the drc check drawn with three more seeds on the
-release layout, runs/release_1_1.rst); the review rows U1 to U14 of the
+release layout, and nine more after it, runs/release_1_1.rst); the review rows U1 to U14 of the
 SRAM clock gates, with routed figures.
 
 Open, and known limits:
 
 - The SRAM timing and power are estimates from a typical-only view.
-- Four mutants survive that no port shows, one of them the always-open SRAM
-  read gate, which only power shows (doc/verification.rst).
+- Four mutants survive the locked bench, since no port shows them, one of
+  them the always-open SRAM read gate, which only power shows. Each is
+  caught by a unit bench of its own module (`make check-unit`), and each
+  is planted as a `[[fault]]` (doc/verification.rst).
+- The drc check has drawn 153 of the die's 221 windows of the 1.1 layout
+  over fourteen runs. The 68 that no run drew lie in the sparse north and
+  south strips (runs/release_1_1.rst).
 - There is no at-speed capture mode.
 - Setup slack at SS is now +29.9 ps, where 1.0 kept +107 ps: the routed ECO
   spends the rest on LVT cells, down to its 30 ps floor. `pcs_*` input
@@ -145,11 +150,11 @@ The test command, which CI runs, is
     make ci
 
 It runs `signoff run signoff/ec_thp.toml --only lock,design,bench,coverage,mutants`,
-the flow through global placement with its checks, `signoff run --early`
+the unit benches (`make check-unit`), the flow through global placement with its checks, `signoff run --early`
 on the placed database, and the floorplan check. `make signoff` builds the
 whole flow to GDS with the routed ECO, runs the project's own checks (clock
 insertion and skew, signal layers, SLVT share, scan shift and the
-four-state reset simulation), writes and checks the views and runs
+four-state reset simulation and the unit benches), writes and checks the views and runs
 `signoff run signoff/ec_thp.toml`. It takes about two hours on 8 threads
 and runs outside CI. `make measure` then groups the power and the hold
 buffers of the layout and compares the flow's hold figures with sign-off's. doc/verification.rst lists the bench runs
