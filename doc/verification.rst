@@ -134,6 +134,11 @@ none of the others::
     FAIL unit config_hold: hold changed at 201 of 635 and 257 of 731 hclk edges in flight (clk 1.25 and 6.25 ns)
     FAIL unit sram_read_gate: rclk rose 1181 times in cycles with read_enable low and missed 0 reads (1908 read cycles of 3089)
 
+On the release 1.1 layout, ``signoff run signoff/ec_thp.toml --only faults``
+at commit bdf987b planted all thirteen faults of a plain run, the four new
+ones among them, and each failed its check (``PASS faults 13 of 13 items
+passed``).
+
 The patches are close to the drawn mutants but are not the sign-off
 tool's own mutations. The read-gate patch gives ``u_read_gate`` a copy of
 the clock gate whose latch is tied to 1, and leaves every other gate as it
