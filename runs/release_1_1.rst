@@ -394,6 +394,26 @@ Review findings of 1.0
    seeds add few new windows there (seeds 4 to 12 added 41). These 68
    windows have never been checked by the deck on this layout.
 
+Release 1.0 rebuilt
+-------------------
+
+After the release, commit 62e0ff3 was built again from a fresh clone, as a
+new user would, beside the lock of this release (which now holds the bench
+and the model too) and with ``build/`` linked to an empty folder. One call
+of ``make signoff`` on 8 threads took 92 minutes and ended in::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  rebuilt      3 of 3 items passed, 0 s
+    PASS  faults       6 of 6 items passed, 298 s
+    PASS  record       18 of 18 items passed, 0 s
+    figures: ... cell_area_um2=7631.5 ... power_mw=67.613 period_ns=1.25 setup_slack_ns=0.10721 hold_slack_ns=0.016738 ...
+    SIGNOFF PASS ec_thp: 31 passed; not applicable: frozen, antenna, levels
+
+The 1.0 figures, its committed views and its runs/signoff.csv were all
+matched, so release 1.0 still builds as it was. Its own checks gave the
+1.0 figures too (insertion 333.3 / 213.8 ps, skew 57.3 / 41.7 ps, SLVT
+17.41%). The ``--release`` run was not repeated on it.
+
 What was not run
 ----------------
 
@@ -403,5 +423,3 @@ What was not run
   check of its own for a block's views.
 - The SRAM paths and power rest on a typical-only Liberty view with derates
   and stated power, so they are estimates, as in 1.0.
-- Commit 62e0ff3 (release 1.0) is unchanged in the history and its
-  files are as they were, but it was not rebuilt in this release's work.

@@ -19,6 +19,7 @@ same, after the routed ECO    GDS, sign-off    +119     0         +18 (5)   0   
 closing run, fresh clone      GDS, release     +107     0         +16.7 (7) 0          0     7,632      signoff_closing.rst
 1.1 closing attempt           routed ECO       (8)                                                      closing_1_1_attempt.rst
 1.1 release, fresh clone      GDS, release     +29.9    0         +9.9 (9)  0          0     7,238      release_1_1.rst
+1.0 rebuilt, fresh clone      GDS, sign-off    +107     0         +16.7 (10) 0         0     7,632      release_1_1.rst
 ============================= ================ ======== ========= ========= ========== ===== ========== =========================
 
 (1) Ideal clocks, before the tree and hold repair: SRAM read-address pins
@@ -48,3 +49,8 @@ hold cells unrouted, so there is no final layout and no sign-off figure.
 fresh clone at commit e7b2e73: SRAM clock gates, hold repair to 10 ps with
 hold cells, SLVT cells changed to LVT in the routed ECO down to a 30 ps
 setup floor. Every sign-off check passes, and so does the release run.
+
+(10) Commit 62e0ff3 (release 1.0) built again from a fresh clone beside the
+lock of release 1.1, after 1.1 was signed off. Every sign-off check passes
+with the same figures as the 1.0 closing run, the views and the record
+among them.

@@ -31,7 +31,9 @@ limits, with `build/` linked to an empty folder: `make signoff` built the
 design to GDS, passed the project's own checks and the views check, and
 ended in SIGNOFF PASS with the locked files compared (the limits; for 1.1
 also the bench and the reference model) and `signoff/pending` empty. `signoff run signoff/ec_thp.toml --release` on
-the same layout then passed too. The figures below are those of 1.1.
+the same layout then passed too. After 1.1, commit 62e0ff3 was built once
+more from a fresh clone and passed sign-off with the figures, views and
+record of 1.0 (runs/release_1_1.rst). The figures below are those of 1.1.
 
 Release 1.1 keeps the outline, pins, power grid and every target of 1.0
 and spends less: each SRAM clock pin is gated by its port's enable, hold is
