@@ -6,21 +6,21 @@ One row for each run that decided something. Timing is at the slow corner
 ``func`` mode unless the row says otherwise. Placement-stage parasitics are
 estimated from the placement. Area is standard-cell area without the SRAMs.
 
-============================= ================ ======== ========= ========= ========== ===== ========== =========================
-run                           stage reached    WNS (ps) TNS (ps)  hold (ps) overflow   DRC   area (um2) record
-============================= ================ ======== ========= ========= ========== ===== ========== =========================
-synth, HEAD_TAPS 16           synthesis        n/a      n/a       n/a       n/a        n/a   9,392      synth_head_taps.rst
-place, HEAD_TAPS 12           global placement +131     0         -19 (1)   n/a        n/a   6,706      place_first.rst
-route, first pass             GDS, sign-off    +154     0         +10 (2)   0          0     7,431      route_first.rst
-clean checkout, make signoff  GDS, sign-off    +103     0         -1.8 (3)  0          0     7,428      signoff_clean.rst
-SRAM clock buffers, margins   GDS, sign-off    +117     0         -19 (4)   0          0     7,638      signoff_eco.rst
-same, after the routed ECO    GDS, sign-off    +119     0         +18 (5)   0          0     7,639      signoff_eco.rst
-4:3 die, reset synchroniser   GDS, sign-off    +107     0         +16.7 (6) 0          0     7,632      signoff_closing.rst
-closing run, fresh clone      GDS, release     +107     0         +16.7 (7) 0          0     7,632      signoff_closing.rst
-1.1 closing attempt           routed ECO       (8)                                                      closing_1_1_attempt.rst
-1.1 release, fresh clone      GDS, release     +29.9    0         +9.9 (9)  0          0     7,238      release_1_1.rst
-1.0 rebuilt, fresh clone      GDS, sign-off    +107     0         +16.7 (10) 0         0     7,632      release_1_1.rst
-============================= ================ ======== ========= ========= ========== ===== ========== =========================
+============================= ================ ======== ========= ========== ========== ===== ========== =========================
+run                           stage reached    WNS (ps) TNS (ps)  hold (ps)  overflow   DRC   area (um2) record
+============================= ================ ======== ========= ========== ========== ===== ========== =========================
+synth, HEAD_TAPS 16           synthesis        n/a      n/a       n/a        n/a        n/a   9,392      synth_head_taps.rst
+place, HEAD_TAPS 12           global placement +131     0         -19 (1)    n/a        n/a   6,706      place_first.rst
+route, first pass             GDS, sign-off    +154     0         +10 (2)    0          0     7,431      route_first.rst
+clean checkout, make signoff  GDS, sign-off    +103     0         -1.8 (3)   0          0     7,428      signoff_clean.rst
+SRAM clock buffers, margins   GDS, sign-off    +117     0         -19 (4)    0          0     7,638      signoff_eco.rst
+same, after the routed ECO    GDS, sign-off    +119     0         +18 (5)    0          0     7,639      signoff_eco.rst
+4:3 die, reset synchroniser   GDS, sign-off    +107     0         +16.7 (6)  0          0     7,632      signoff_closing.rst
+closing run, fresh clone      GDS, release     +107     0         +16.7 (7)  0          0     7,632      signoff_closing.rst
+1.1 closing attempt           routed ECO       (8)                                                       closing_1_1_attempt.rst
+1.1 release, fresh clone      GDS, release     +29.9    0         +9.9 (9)   0          0     7,238      release_1_1.rst
+1.0 rebuilt, fresh clone      GDS, sign-off    +107     0         +16.7 (10) 0          0     7,632      release_1_1.rst
+============================= ================ ======== ========= ========== ========== ===== ========== =========================
 
 (1) Ideal clocks, before the tree and hold repair: SRAM read-address pins
 against the macro's 50 ps hold time.
