@@ -316,3 +316,110 @@ synchroniser takes both edges of ``rst_n`` through plain flops (commit
 release 1.0 as its reason (see Clock and power, and the review rows U1 to
 U14). A later RTL change needs a reason from a report, a review or a
 failing test.
+
+Release 1.2: clip counter ECO
+-----------------------------
+
+Release 1.2 adds the receive clip counter (CLIP_COUNT, CTRL.CLIP_CLEAR and
+the new ID, in doc/interface.rst). The top places the release 1.1 layout
+four times, so the counter goes in as a functional ECO on the routed 1.1
+database: no new floorplan, placement, pins or outline, and the RTL,
+constraints and flow of 1.1 stay as they are. The change is a set of
+patches in eco/clip_count, applied by ``make`` to a copy of the sources in
+build/eco_clip/src.
+
+RTL change
+~~~~~~~~~~
+
+================= ==========================================================
+unit              change
+================= ==========================================================
+cancel_out        ``clipped_held`` (two flops) takes each lane's saturation
+                  decision with ``ffe_sample``, and ``clip_count`` (16 flops)
+                  adds them while they are on the port, restarts from them
+                  on a clear and stops at 65,535
+cfg_cdc           ``hold_clip_clear`` (one flop) is loaded with the
+                  configuration copy, and the clear acts in the cycle in
+                  which the clk side takes the copy
+ahb_regs          ``clip_clear_hclk`` (one flop) is set by CTRL[10] and
+                  dropped when a transfer starts, as TAP_CLEAR is; 0x194
+                  joins the readback range; ID is 0x4543_0102
+ec_thp            readback index 37 selects the count
+================= ==========================================================
+
+The clear stays out of ``cfg_t``, so that no register of the configuration
+copy changes its name or bit. ``hold_clip_clear`` is named so that the
+constraints' ``u_cfg_cdc.hold*`` crossing exception covers it, and the SDC
+needs no change.
+
+How the patch is made
+~~~~~~~~~~~~~~~~~~~~~
+
+The patched copy is synthesised as the base is, and that netlist is
+``files.synth`` of the ECO. No tool computes a functional patch, so
+scripts/eco_patch.py does it from three netlists: the routed 1.1 block, the
+patched synthesis, and the Liberty functions of the cells.
+
+1. Registers match by name, without the cell type that Yosys appends. An
+   endpoint (a register or macro input, or an output port) has changed when
+   its function over the registers and ports differs. Random simulation
+   finds the candidates, and ABC's ``cec`` proves every other endpoint equal.
+   A rare difference that simulation misses (the read of one address, say)
+   is found by the proof and joins the changed list.
+2. The logic of each new register is copied from the patched netlist gate
+   by gate, down to nets that the layout already has, with the same
+   structure or the same simulated function over old registers.
+3. A changed register keeps its present logic where it can: its new input
+   becomes ``s ? X : old``, with the select ``s`` one or two nets of the
+   patched cone and ``X`` a net that agrees with the new function inside
+   it. ABC restructured the readback select of the patched synthesis, so a
+   copy of each readback bit costs 5 to 27 gates, and the selector costs 4
+   to 7.
+4. New flops become the layout's scan flop of the same drive and Vt. Each
+   takes the clock leaf net of the nearest layout flop of the same clock
+   (or clock gate), and goes into that flop's chain just before it, with
+   its scan enable.
+5. Layout cells that then drive nothing are removed.
+6. The patched layout netlist is proved equal to the patched synthesis by
+   ABC's ``cec`` at every endpoint. Where a match by simulation was wrong,
+   the endpoint is built again without such matches.
+
+The trial on the release 1.1 layout added 194 cells (20 flops) and removed
+32, and every one of 9,758 endpoints was proved equal.
+
+Layout
+~~~~~~
+
+scripts/eco_functional.tcl works on a copy of the routed 1.1
+``6_final.odb``:
+
+1. Incremental global routing starts before the first edit.
+2. The patch goes in. The fill within 1.5 um of each new cell's target (the
+   mean of the cells that it connects to) and one row either way is taken
+   out, every start cell is locked, and the legaliser places the new cells
+   in the freed sites.
+3. Every net whose pins changed loses its wires, incremental global routing
+   ends, and the detailed router, the antenna repair and the fill of the
+   route stage run. New fill takes the prefix ``ECO_FILL_``.
+4. The block is extracted in a session of its own. The routed ECO of 1.1
+   then runs on what the patch touched: a buffer ahead of each pin over the
+   slew limit, and hold buffers ahead of each endpoint under 10 ps at either
+   corner, while setup allows. An endpoint that the patch did not touch is
+   left as 1.1 had it.
+5. The new cells are placed and routed as in step 2 and 3, and the flow's
+   last stage (report, GDS) runs on the result.
+
+Timing of the change
+~~~~~~~~~~~~~~~~~~~~
+
+The count's adder starts at ``clipped_held``, a register, so the path from
+the saturation compare ends at ``clipped_held`` and is as short as the one
+into ``ffe_sample`` beside it. The count path is a 2-bit add, a 16-bit
+increment and the stop, within one clk period. The count enters the
+readback word through one AND-OR gate ahead of ``rb_hold``, whose other
+paths are unchanged. ``clip_clear_hclk`` and ``hold_clip_clear`` are hclk
+registers on paths that the constraints already bound.
+
+Each new flop adds one flop to a chain: the scan shift check walks every
+chain at its new length. A new flop takes the clock leaf of a flop of its
+own clock, so no chain changes clock and no lockup is needed.

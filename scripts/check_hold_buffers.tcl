@@ -16,14 +16,15 @@ odb::read_db $db $::env(ODB)
 set block [[$db getChip] getBlock]
 puts "hold buffers: read $::env(ODB)"
 
-# The resizer names its hold buffers holdN, and the routed ECO
-# eco_hold_buffer_N. A cell under either name that is no buffer means the
-# rule no longer holds, so the count would be wrong.
+# The resizer names its hold buffers holdN, the routed ECO
+# eco_hold_buffer_N and the functional ECO of release 1.2
+# eco_clip_hold_buffer_N. A cell under any of these names that is no buffer
+# means the rule no longer holds, so the count would be wrong.
 set counts [dict create]
 set strangers {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![regexp {^(hold|eco_hold_buffer_)\d+$} $name -> kind]} {
+  if {![regexp {^(hold|eco_hold_buffer_|eco_clip_hold_buffer_)\d+$} $name -> kind]} {
     continue
   }
   set master [[$inst getMaster] getName]

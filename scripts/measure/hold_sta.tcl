@@ -98,8 +98,8 @@ foreach end [sta::find_timing_paths -path_delay min -group_path_count 10000000 -
 close $ends
 puts "MEASURE hold endpoints $count"
 
-# Hold buffers: the resizer's hold<number> and the routed ECO's eco_hold_buffer_<number>, at the top level.
-proc is_hold {inst} { regexp {^(hold|eco_hold_buffer_)[0-9]+$} [name $inst] }
+# Hold buffers: the resizer's hold<number> and the routed ECOs' eco_hold_buffer_<number> and eco_clip_hold_buffer_<number>, at the top level.
+proc is_hold {inst} { regexp {^(hold|eco_hold_buffer_|eco_clip_hold_buffer_)[0-9]+$} [name $inst] }
 proc is_buffer {inst} {
   set cell [$inst liberty_cell]
   expr {$cell ne "NULL" && ([$cell is_buffer] || [$cell is_inverter])}
@@ -129,7 +129,7 @@ proc cell_delay {inst} {
 if {[env_or TRACE 0]} {
   set holds {}
   foreach inst [get_cells *] { if {[is_hold $inst]} { lappend holds $inst } }
-  puts "MEASURE hold buffers [llength $holds] (rule: top-level instance named hold<number> or eco_hold_buffer_<number>)"
+  puts "MEASURE hold buffers [llength $holds] (rule: top-level instance named hold<number>, eco_hold_buffer_<number> or eco_clip_hold_buffer_<number>)"
   set cells [dict create]
   foreach inst $holds { dict incr cells [get_property $inst ref_name] }
   puts "MEASURE hold buffer cells $cells"

@@ -56,7 +56,7 @@ foreach inst [sta::network_leaf_instances] {
   set name [string map {\\ {}} [get_full_name $inst]]
   if {[dict exists $group $inst]} {
     set g [dict get $group $inst]
-  } elseif {[regexp {^(hold|eco_hold_buffer_)[0-9]+$} $name]} {
+  } elseif {[regexp {^(hold|eco_hold_buffer_|eco_clip_hold_buffer_)[0-9]+$} $name]} {
     set g hold
     incr holds
   } else {
@@ -70,7 +70,7 @@ foreach inst [sta::network_leaf_instances] {
   dict incr counts $g
 }
 close $table
-puts "MEASURE hold buffers (top-level instances named hold<number> or eco_hold_buffer_<number>, not in another group): $holds"
+puts "MEASURE hold buffers (top-level instances named hold<number>, eco_hold_buffer_<number> or eco_clip_hold_buffer_<number>, not in another group): $holds"
 set total 0
 foreach g {clock register combinational hold sram} {
   if {![dict exists $sums $g]} { puts "MEASURE group $g: no cells"; continue }
