@@ -267,14 +267,20 @@ eco-check-views: | $(ECO_VIEW_FILES)
 	. $(ECO_OBJECTS)/vars.sh && scripts/check_views.sh $(ECO_VIEWS) $(ECO_RESULTS)
 
 # both layouts, their checks and views, then sign-off of each into its own
-# folder: release 1.1 and the ECO of release 1.2
+# folder: release 1.1 and the ECO of release 1.2. The sign-off of 1.1 runs
+# beside the ECO, on threads of its own.
+SIGNOFF_THREADS = 6
+
 .PHONY: signoff signoff-base signoff-clip
-signoff: flow check-final views check-views eco-flow eco-check-final eco-views eco-check-views
-	$(MAKE) signoff-base
-	$(MAKE) signoff-clip
+signoff: flow check-final views check-views
+	( $(MAKE) signoff-base > $(FLOW_WORK)/signoff-base.log 2>&1; echo $$? > $(FLOW_WORK)/signoff-base.rc ) & \
+	$(MAKE) eco-flow eco-check-final eco-views eco-check-views signoff-clip; status=$$?; \
+	wait; cat $(FLOW_WORK)/signoff-base.log; \
+	echo "sign-off of release 1.1: exit $$(cat $(FLOW_WORK)/signoff-base.rc)"; \
+	[ $$status -eq 0 ] && [ "$$(cat $(FLOW_WORK)/signoff-base.rc)" = 0 ]
 
 signoff-base:
-	signoff run signoff/ec_thp.toml -j $(FLOW_THREADS) --out $(FLOW_WORK)/signoff
+	signoff run signoff/ec_thp.toml -j $(SIGNOFF_THREADS) --out $(FLOW_WORK)/signoff
 
 signoff-clip:
 	signoff run signoff/ec_thp_clip.toml -j $(FLOW_THREADS) --out $(ECO_WORK)/signoff
@@ -307,9 +313,15 @@ early: place
 clean-flow:
 	rm -rf $(FLOW_WORK)
 
-# CI: the sign-off checks that need no layout, then the flow and its checks
+# CI: the sign-off checks that need no layout, of the base and of the ECO's
+# patched sources side by side, then the flow and its checks
+CI_CHECKS = lock,design,bench,coverage,mutants
+
 .PHONY: ci
-ci:
-	signoff run signoff/ec_thp.toml -j $(FLOW_THREADS) --only lock,design,bench,coverage,mutants
-	$(MAKE) check-unit
+ci: eco-sources
+	signoff run signoff/ec_thp.toml -j 7 --only $(CI_CHECKS) > build/ci-base.log 2>&1 & base=$$!; \
+	signoff run signoff/ec_thp_clip.toml -j 7 --only $(CI_CHECKS) > build/ci-clip.log 2>&1; clip=$$?; \
+	wait $$base; base=$$?; cat build/ci-base.log build/ci-clip.log; \
+	[ $$base -eq 0 ] && [ $$clip -eq 0 ]
+	$(MAKE) check-unit eco-check-unit
 	$(MAKE) ci-flow early

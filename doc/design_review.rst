@@ -317,3 +317,270 @@ the routed ECO bring every SRAM input to at least 10 ps at FF. U11: the
 their pins (review finding 1 of 1.0), not because of the gates. U14: the
 estimate of about 51 mW before the change is met at 49.5 mW.
 
+Clip counter of release 1.2
+---------------------------
+
+Release 1.2 adds the receive clip counter (CLIP_COUNT at 0x194, CTRL[10]
+CLIP_CLEAR and ID 0x4543_0102) as a functional ECO on the routed 1.1 block,
+as the clip counter section of the ec_thp plan sets out. We read the RTL
+change against the revision 1.2 section of the ec_thp interface, worked the
+cases below through it, and ran all twelve bench runs under Verilator on
+the patched sources with the patched bench and model. Every run ends in
+BENCH PASS. The new checks sit in the ``extremes`` run, whose log reports
+about 38,000 clipped samples in each lane, 47 to 85 unclipped samples at
+each limit in each lane, and 18 CLIP_COUNT reads, 10 of them against a
+count that the model knows exactly. Twelve faults, each planted alone in a
+scratch copy of the patched RTL, fail that run (see the fault table
+below), and the copies were discarded.
+
+Layout figures come from a trial ECO layout that the committed patch
+script built on the release 1.1 layout. It was read after its routed
+repair and before the flow's last stage, with the flow's Liberty and the
+trial's own extraction, in the func mode of the constraints unless a row
+says otherwise. The same reading of the 1.1 layout gives 29.9 ps of setup
+at SS, which is the 1.1 sign-off figure, so the two layouts are compared on
+like terms. The trial is not the ECO layout that sign-off will judge,
+because the patch script has changed since (see C13).
+
+==== ========================================= ======== ============================================ ==========================
+id   failing case                              severity fix or finding                               covered by
+==== ========================================= ======== ============================================ ==========================
+C1   a read of CLIP_COUNT that meets the       none     The read and the configuration transfer use  ``extremes``: three reads
+     landing of a transfer that carries                 separate handshakes. The clk side takes the  issued in the landing
+     CLIP_CLEAR                                         whole count into the readback word in one    window of CLIP_CLEAR with
+                                                        cycle, so the read returns the count before  TAP_CLEAR in full traffic,
+                                                        the landing edge or after it, restarted from judged at the landing
+                                                        the samples of the landing cycle, never a    cycle that the bench's
+                                                        mixture.                                     search fixed
+C2   a read of CLIP_COUNT that meets a fall of none     Index 37 goes through the same handshake as  ``extremes``: from a count
+     ``rst_n``                                          TAPk and BW, so the rules of S4 hold         of 65,535, a read
+                                                        unchanged. The count is cleared at E + 2     interrupted 1 ps to 3.75
+                                                        with the accumulators, by the synchronous    ns after its address
+                                                        reset of ``cancel_out``. A read whose        phase, reads while
+                                                        address phase comes while ``rst_n`` is low,  ``rst_n`` is low, and an
+                                                        or at most 3.75 ns before the fall, returns  exact read of 0 after the
+                                                        0 within 12 wait states.                     reset. A later fall is run
+                                                                                                     for TAPk and BW only
+                                                                                                     (``resets``), on the same
+                                                                                                     path
+C3   a read of CLIP_COUNT, or a CLIP_CLEAR not low      ``hresetn`` drops a CLIP_CLEAR that no       ``extremes``: ``hresetn``
+     yet carried, that meets ``hresetn`` alone          transfer has taken, as it drops TAP_CLEAR,   with a THP_TAP transfer in
+                                                        and never touches the count. A transfer in   flight and CLIP_CLEAR
+                                                        flight carries its own copy of the bit, and  written behind it, exact
+                                                        the transfer of reset values after           reads before and after the
+                                                        ``hresetn`` carries none. A read abandoned   reset transfer. Open for a
+                                                        by ``hresetn`` is left to complete on the    read in flight
+                                                        clk side, and ``rb_live`` keeps its answer
+                                                        from the next read. No bench run puts
+                                                        ``hresetn`` inside the wait states of a
+                                                        CLIP_COUNT read, nor of a TAPk or BW read.
+                                                        Such a case should be added to ``resets``.
+C4   the count at 65,534 with two clipped      none     The sum is 17 bits wide and stops at 65,535, ``extremes``: after a
+     samples in one cycle                               so 65,534 + 2 gives 65,535 and the count     clear with traffic paused
+                                                        then holds.                                  every pair adds 2, so the
+                                                                                                     count is even and steps
+                                                                                                     from 65,534 to 65,535 in
+                                                                                                     one cycle of strobe
+                                                                                                     traffic. The exact read
+                                                                                                     after it gives 65,535
+C5   a clear that lands in a cycle with two    none     The clear is the clk side's capture of the   ``extremes``: CLIP_CLEAR
+     clipped samples on ``ffe_*``                       copy ANDed with the carried bit, in the      and TAP_CLEAR in full
+                                                        cycle in which the transfer lands, so the    traffic with every sample
+                                                        count becomes 0 + 2 at the landing edge.     clipping, exact read after
+                                                                                                     the clipping ends
+C6   pairs that leave partly under the old     none     ``clipped_held`` is taken from the same      ``extremes``, where a
+     fields after a landing                             registered difference as ``ffe_sample``,     fault that counts one
+                                                        under the same valid, so the count follows   stage early fails
+                                                        each sample as it leaves on ``ffe_*``,
+                                                        whatever mixture of estimate and bw it was
+                                                        cancelled with. The model takes such pairs
+                                                        as seen, and since a seen 1023 or -1024 may
+                                                        or may not be clipped, it holds the count as
+                                                        a range. Reads are judged inside the range,
+                                                        and an exact read must find it closed. The
+                                                        landing in traffic changes no configuration
+                                                        field and the model knows the tap clear to
+                                                        the cycle, so the count stays exact across
+                                                        it.
+C7   setup at SS from the saturation compare   medium   Every new path keeps at least 216 ps (figure trial layout at SS. Open
+     into the count, and from the count into            table below). The plan's claim that the      until sign-off timing of
+     the readback word                                  other paths into the readback word are       the ECO layout
+                                                        unchanged is wrong. The selector sits behind
+                                                        the old select tree on every bit, and the
+                                                        patch script placed it at the mean of its
+                                                        connections. On bit 15 the old last gate now
+                                                        drives 4.3 fF to the selector where it drove
+                                                        0.6 fF to the flop, and the selector drives
+                                                        4.3 fF back, so the bit lost 107 ps, 76 ps
+                                                        of it in the AO22. It went from +34.8 ps in
+                                                        1.1 to -76.5 ps after the edit, and six bits
+                                                        were negative. The routed repair then turned
+                                                        124 cells to SLVT, after which the worst
+                                                        readback bit keeps 66.8 ps. The selector
+                                                        should stand beside the flop that it feeds,
+                                                        and the plan should say that the readback
+                                                        paths lengthen and how they are recovered.
+C8   hold at SS and FF on every new scan input low      The new scan inputs keep at least 16.6 ps at trial layout at SS and FF,
+     and on each net that the ECO cuts into             FF (``clip_count[0]``) and 47.7 ps at SS.    func and shift. Open until
+                                                        The scan inputs whose nets were cut keep     sign-off hold of the ECO
+                                                        21.2 ps (``cfg_req``, hclk) and 31.3 ps on   layout
+                                                        clk at FF, and the new and changed D inputs
+                                                        keep 26.6 ps. Shift mode reads the same
+                                                        there, and its worst hold (8.8 ps at an
+                                                        aligner scan input) is 1.1's. One endpoint
+                                                        outside the change moved.
+                                                        ``u_cfg_cdc.hold[52]`` SI fell from 12.0 to
+                                                        9.5 ps at FF, because its leaf gained a sink
+                                                        (``clip_clear_hclk``) and its driver lost a
+                                                        load (a removed cell). That is above the 6
+                                                        ps bar and below the flow's 10 ps target,
+                                                        and the routed repair, which only acts under
+                                                        6 ps, left it.
+C9   chain lengths and the lockups of the new  low      Each new flop goes just before a flop on the netlist walk of the trial
+     flops                                              same clock leaf, and takes that flop's old   patch. Open until ``make
+                                                        scan input, hold cells included, so no chain eco-check-scan`` on the
+                                                        changes clock or needs a lockup. The eleven  ECO netlist
+                                                        count bits next to ``u_cfg_cdc.cfg[1]`` all
+                                                        go into chain 3, which grows from 575 to 589
+                                                        flops and sets the shift length. Every chain
+                                                        grows by an even number, so no chain changes
+                                                        its inversion. The chain table of the
+                                                        integration notes must be renewed (tables
+                                                        below).
+C10  the frozen table against what the ECO     medium   With ``except`` empty the frozen check fails frozen check on the trial,
+     touches                                            on the trial, in placement for the 32        with ``except`` empty and
+                                                        removed cells and in clock_tree for the 20   with the present list.
+                                                        new flops as added sinks. ``except`` must    Open until sign-off of the
+                                                        name exactly these. The removed cells drove  ECO layout
+                                                        nothing once the readback, read-state and
+                                                        ``hrdata[1]`` inputs were rewired, so the
+                                                        sweep took them out, and the flops are new
+                                                        sinks on six leaf nets. The 2,025 fill and
+                                                        decap cells taken out, the 116 start cells
+                                                        turned to SLVT and the 557 rerouted nets are
+                                                        not frozen items. The list now in the ECO's
+                                                        sign-off configuration passes on the trial,
+                                                        with no name left unmatched. The names of
+                                                        the removed cells come from one build of the
+                                                        1.1 layout and must be checked again on the
+                                                        ECO layout.
+C11  the clock tree after the new sinks        low      Leaf ``clknet_leaf_117`` goes from 7 to 19   the clock check script on
+                                                        sinks, and all six leaves that gained sinks  the trial and on 1.1, SS,
+                                                        are rerouted. The slowest clock-pin edge is  TT and FF; then ``make
+                                                        now at ``clip_count[2]``, 40.0 ps at TT (1.1 eco-check-clock``
+                                                        25.8 ps at an SRAM pin), under the 60 ps
+                                                        limit. Insertion and skew move by less than
+                                                        1 ps at every corner.
+C12  the routed repair's setup step,           low      In the working copy it turns every cell on a reading of the script,
+     ``scripts/eco_functional.tcl`` lines 260           path under 10 ps through a touched cell to   trial repair log
+     to 298                                             SLVT, hold cells included (the pattern at
+                                                        line 283 takes any ``_L`` or ``_R`` cell,
+                                                        and HB cells have SLVT twins). It reads no
+                                                        hold after the swaps, and it ends quietly
+                                                        when setup is still under the margin. The
+                                                        trial swapped no hold cell, and its FF hold
+                                                        did not move. HB cells should be left out,
+                                                        hold should be read again after the swaps,
+                                                        and a negative setup slack should stop the
+                                                        ECO.
+C13  the patch script changed after the trial  medium   The working copy of ``scripts/eco_patch.py`` a new trial, then sign-off
+                                                        builds the selector from an AND2 and an AO21 of the ECO layout
+                                                        instead of the trial's AO22, and puts a
+                                                        buffer in front of layout nets with more
+                                                        than three new loads. Every layout figure in
+                                                        C7 to C11 belongs to the trial and must be
+                                                        read again on the layout that the new script
+                                                        gives.
+C14  the plan's hold trigger after routing     low      Step 4 of the plan's layout list says hold   reading of the plan and
+                                                        buffers go ahead of each touched endpoint    the script
+                                                        under 10 ps, but after routing the script
+                                                        acts only under 6 ps (``routed_trigger``,
+                                                        ``scripts/eco_functional.tcl`` line 352).
+                                                        C8's 9.5 ps shows the difference. The plan
+                                                        should give both triggers.
+C15  unused and stale address constants        low      ``ADDR_BW`` is 0x1A0 in                      reading of the RTL
+                                                        ``rtl/ec_thp_pkg.sv`` (line 42) while BW is
+                                                        at 0x190, and the new ``ADDR_CLIP_COUNT`` is
+                                                        not used either. Neither reaches the logic,
+                                                        which decodes by index. ``ADDR_BW`` should
+                                                        be 0x190, or both constants should go.
+==== ========================================= ======== ============================================ ==========================
+
+The setup and hold figures of C7 and C8, in ps, read at SS for setup and at
+FF for hold. The trial column is the layout after the edit, and the
+repaired column is the same layout after the routed repair.
+
+==================================================== ====== ====== ======= ========
+path or endpoint                                     check  1.1    trial   repaired
+==================================================== ====== ====== ======= ========
+``difference_held`` to ``clipped_held``              setup                 787.2
+beside it, into ``ffe_sample``                       setup                 682.5
+``clipped_held`` to ``clip_count``                   setup                 216.5
+``clip_count`` to ``clip_count``                     setup                 219.9
+``hold_clip_clear`` to ``clip_count``, bound 1,250   setup                 617.5
+``clip_count`` to the readback word                  setup                 867.9
+worst readback word bit                              setup  32.5   -76.5   66.8
+readback word bit 15                                 setup  34.8   -76.5   178.9
+worst of the block                                   setup  29.9   -76.5   29.8
+worst new scan input (``clip_count[0]``)             hold                  16.6
+worst cut scan input (``cfg_req``)                   hold                  21.2
+``u_cfg_cdc.hold[52]`` SI                            hold   12.0   9.5     9.5
+worst of the block                                   hold   10.0   9.5     9.5
+==================================================== ====== ====== ======= ========
+
+The chains of the trial netlist, walked from each ``scan_in[k]``:
+
+========== ======== ================== ==================
+chain      clock    1.1 flops          trial flops
+========== ======== ================== ==================
+0, 1, 5, 6 ``clk``  576, 575, 575, 576 576, 575, 575, 576
+2          ``clk``  576                578
+3          ``clk``  575                589
+4          ``clk``  576                578
+7          ``hclk`` 198                200
+========== ======== ================== ==================
+
+Where each new flop went, in chain order. Each takes the clock leaf of the
+flop that it stands before.
+
+======================================================== ===== ======================== ======================================
+new flop                                                 chain clock leaf               placed before
+======================================================== ===== ======================== ======================================
+``clip_count[14]``                                       2     ``clknet_leaf_20``       ``u_sign_delay.update_signs[18]``
+``clip_count[15]``                                       2     ``clknet_leaf_20``       ``u_sign_delay.update_signs[15]``
+``clip_count[10]`` to ``[13]``, then ``[3]`` to ``[9]``  3     ``clknet_leaf_117``      ``u_cfg_cdc.cfg[1]``
+``clip_count[0]``                                        3     ``clknet_leaf_21``       ``g_copy[1].u_history.u_odd.held[1]``
+``clip_count[1]``                                        3     ``clknet_leaf_21``       ``g_copy[1].u_history.u_odd.held[8]``
+``clip_count[2]``                                        3     ``clknet_leaf_117``      ``u_sign_delay.update_signs[25]``
+``clipped_held[0]`` and ``[1]``                          4     ``clknet_leaf_40``       ``g_copy[1].u_history.u_odd.held[4]``
+``clip_clear_hclk``                                      7     ``clknet_4_3_0`` (hclk)  ``u_cfg_cdc.cfg_req``
+``hold_clip_clear``                                      7     ``clknet_4_0_0`` (hclk)  ``u_cfg_cdc.hold[62]``
+======================================================== ===== ======================== ======================================
+
+The faults planted for C1 to C6, each alone, and what the ``extremes`` run
+reported first:
+
+================================================================== ==================================
+fault                                                              first report of ``extremes``
+================================================================== ==================================
+the stop tested on the old count, so 65,534 + 2 wraps              read 1,882 where 65,535 was due
+the clear restarts from 0, dropping the landing cycle's samples    read 18 where 20 was due
+the clear one cycle late, in ``cancel_out`` or in ``cfg_cdc``      read 18 where 20 was due
+samples counted at the saturation stage, a cycle before ``ffe_*``  read 18 where 20 was due
+samples counted without ``ffe_valid``                              read 14,530 where 6,371 was due
+outputs at 1023 or -1024 counted as clipped                        read 6,414 where 6,371 was due
+one count per pair, however many samples clipped                   read 4,189 where 6,371 was due
+the count left out of ``rst_n``                                    read 65,535 where 0 was due
+the count sign-extended into bits [31:16]                          bits 31 to 16 not 0
+0x194 left out of the readback range                               read 0 where 6,371 was due
+a pending CLIP_CLEAR kept through ``hresetn``                      read 0 where 20 was due
+================================================================== ==================================
+
+What stays open is closed by later runs. The sign-off run of the ECO
+layout closes C7, C8 and C10, and its equivalence check is the independent
+proof of the patch that the script's own proof stands for until then.
+``make eco-check-scan`` closes C9 and ``make eco-check-clock`` closes C11,
+both on the ECO layout. C3 needs a bench case, and C12 to C15 need changes
+to the scripts, the plan and the package. The four-state simulation of the
+patched sources and the flow's last stage on the trial were not run for
+this review, and neither were power and IR on the trial.

@@ -6,6 +6,11 @@ their echo from the receive samples. This page gives everything that can be
 seen at its ports and registers, in enough detail to verify the block from
 it. The reasons behind the numbers are in the ec_thp plan.
 
+The page covers revisions 1.1 and 1.2. Revision 1.2 adds a receive clip
+counter, its clear bit and a new ID. Every other port, register and output
+behaves in 1.2 as in 1.1, cycle for cycle. What 1.2 adds is marked "1.2" in
+the tables and given in full under Revision 1.2.
+
 Ports
 -----
 
@@ -172,10 +177,14 @@ register is 32 bits wide. Unused bits read 0.
 ========== ========== ==== ============ =====================================
 address    name       type reset        fields
 ========== ========== ==== ============ =====================================
-0x000      ID         RO   0x4543_0100  block identifier and version
+0x000      ID         RO   see fields   block identifier and version,
+                                        0x4543_0100 in 1.1 and 0x4543_0102
+                                        in 1.2
 0x004      CTRL       RW   0            [0] TAP_ADAPT, [1] BW_ADAPT,
                                         [8] TAP_CLEAR (write 1, reads 0),
-                                        [9] BW_CLEAR (write 1, reads 0)
+                                        [9] BW_CLEAR (write 1, reads 0),
+                                        [10] CLIP_CLEAR (1.2; write 1,
+                                        reads 0)
 0x008      STATUS     RO   0            [0] CLK_READY, [1] CFG_BUSY
 0x010      THP_TAP    RW   0            [3:0] precoder tap t
 0x014      HEAD_DELAY RW   16           [5:0] head delay, 16 to 47
@@ -189,7 +198,12 @@ address    name       type reset        fields
 0x100+4k   TAPk       RO   (live)       acc(k), 20 bits sign-extended,
                                         k = 0 to 35 (0x100 to 0x18C)
 0x190      BW         RO   (live)       bw_acc, 20 bits sign-extended
+0x194      CLIP_COUNT RO   (live)       1.2: [15:0] clipped samples since
+                                        the last clear, 0 above
 ========== ========== ==== ============ =====================================
+
+In 1.1, CTRL[10] is ignored, and 0x194 is unmapped and reads 0 with no
+wait state.
 
 A write to HEAD_DELAY, ERR_DELAY or WIN_DELAYk stores the written word,
 taken as unsigned, clamped into the field's range (a write of 0 to
@@ -218,7 +232,8 @@ handshake and has wait states, at most 12 hclk cycles in all. It returns
 the accumulator as it stood in one clk cycle between its address phase and
 its response. When the clk domain is not ready, or stops being ready while
 the read waits, the read returns 0. Reads that meet ``rst_n`` are under
-Resets.
+Resets. In 1.2 a read of CLIP_COUNT takes the same path and follows every
+rule of this paragraph and of Resets for a read of TAPk or BW.
 
 Configuration transfer
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -321,6 +336,64 @@ are at their reset values and adaptation is frozen. The accumulators keep
 their values. A transfer in flight when ``hresetn`` falls is completed with
 the data it started with, because the copy it carries is never reset.
 
+Revision 1.2
+------------
+
+Clip counter
+~~~~~~~~~~~~
+
+CLIP_COUNT counts the cancelled samples that left on ``ffe_sample``
+clipped. A sample is clipped when its difference a_i - E_i[j] - bw (see
+Receive) lies outside [-1024, 1023], so that saturation changed it. An
+output of 1023 or -1024 from a difference in range is not clipped. For
+example, a = 511, E = 0 and bw = -512 give exactly 1023, which does not
+count, while a = 511, E = -1 and bw = -512 give 1024, which leaves as 1023
+and counts.
+
+Both lanes count, so a pair that leaves with ``ffe_valid`` adds 0, 1 or 2,
+and a cycle without ``ffe_valid`` adds nothing. At every clk edge T the
+count becomes
+
+  count(T) = min(65535, (C ? 0 : count(T - 1)) + n(T)),
+
+where n(T) is the number of clipped samples on ``ffe_sample`` (with
+``ffe_valid`` high) in the cycle ending at T, and C is true when T is the
+landing edge of a transfer that carries CLIP_CLEAR. The landing edge is
+the clk edge at which the clk domain takes the configuration copy, so the
+cycle ending at it is the cycle in which the transfer lands. The count
+stops at 65,535 and does not wrap. CLIP_COUNT reads it in bits [15:0],
+with 0 above.
+
+CLIP_CLEAR
+~~~~~~~~~~
+
+Writing 1 to CTRL[10] clears the count. The bit reads 0 and, like
+TAP_CLEAR, is carried by the next configuration transfer that starts after
+it is written. The clear acts at the landing edge: the count becomes the
+clipped samples that were on ``ffe_sample`` in the cycle in which the
+transfer lands, and the cycles after add to it. A clipped sample is
+therefore never lost or counted twice at a clear. With both samples of
+every pair clipped and a pair in every cycle, the count is 2 at the
+landing edge and 22 ten cycles later.
+
+Resets and reads
+~~~~~~~~~~~~~~~~
+
+``rst_n`` clears the count together with the accumulators: it reads 0 from
+the edge E + 2 that starts the reset (see rst_n), and the samples on
+``ffe_sample`` in the cycle ending at E + 2 are not counted. ``hresetn``
+alone leaves the count as it is. A CLIP_CLEAR that has been written but
+not yet carried by a transfer is dropped by ``hresetn``, as TAP_CLEAR is,
+and the transfer that the hclk domain starts after ``hresetn`` carries no
+clear.
+
+CLIP_COUNT is read through the tap readback handshake, as TAPk and BW are
+(see AHB-Lite behaviour). A read has wait states, at most 12 hclk cycles,
+and returns the count as it stood in one clk cycle between its address
+phase and its response. It returns 0 when the clk domain is not ready or
+stops being ready while the read waits, and a read that meets ``rst_n``
+follows the rule for TAPk and BW reads under Resets.
+
 Requests that meet
 ------------------
 
@@ -342,6 +415,10 @@ out-of-range register value                 clamped as under Registers
 AHB read after a write of the same word     one wait state, new value
 TAPk or BW read and a fall of ``rst_n``     OKAY, with 0 or a value from
                                             before the reset, as under Resets
+CLIP_COUNT read or CLIP_CLEAR landing and   the read returns the count before
+an update of the count (1.2)                or after the update; a clear
+                                            keeps the clipped samples of the
+                                            cycle in which it lands
 =========================================== ==================================
 
 Test ports

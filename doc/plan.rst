@@ -372,20 +372,27 @@ patched synthesis, and the Liberty functions of the cells.
 3. A changed register keeps its present logic where it can: its new input
    becomes ``s ? X : old``, with the select ``s`` one or two nets of the
    patched cone and ``X`` a net that agrees with the new function inside
-   it. ABC restructured the readback select of the patched synthesis, so a
-   copy of each readback bit costs 5 to 27 gates, and the selector costs 4
-   to 7.
-4. New flops become the layout's scan flop of the same drive and Vt. Each
+   it. The late ``old`` passes one AND-OR gate, and ``s`` and ``X`` meet in
+   an AND ahead of it. ABC restructured the readback select of the patched
+   synthesis, so a copy of each readback bit costs 5 to 27 gates, and the
+   selector costs 5 to 8.
+4. A layout net that would feed more than three new gates feeds one new
+   buffer instead, which feeds them, so that the paths already on it keep
+   their timing. On the trial, one reset net of the clk domain took 15 new
+   loads and slowed the tap clock gate's enable by 28 ps before this rule.
+5. New flops become the layout's scan flop of the same drive and Vt. Each
    takes the clock leaf net of the nearest layout flop of the same clock
    (or clock gate), and goes into that flop's chain just before it, with
    its scan enable.
-5. Layout cells that then drive nothing are removed.
-6. The patched layout netlist is proved equal to the patched synthesis by
+6. Layout cells that then drive nothing are removed.
+7. The patched layout netlist is proved equal to the patched synthesis by
    ABC's ``cec`` at every endpoint. Where a match by simulation was wrong,
    the endpoint is built again without such matches.
 
-The trial on the release 1.1 layout added 194 cells (20 flops) and removed
-32, and every one of 9,758 endpoints was proved equal.
+The first trial on the release 1.1 layout (AND-OR selectors of one gate,
+no buffering of shared nets) added 194 cells (20 flops) and removed 32,
+and every one of 9,758 endpoints was proved equal. The present rules add
+216 cells and remove the same 32.
 
 Layout
 ~~~~~~
@@ -398,16 +405,21 @@ scripts/eco_functional.tcl works on a copy of the routed 1.1
    mean of the cells that it connects to) and one row either way is taken
    out, every start cell is locked, and the legaliser places the new cells
    in the freed sites.
-3. Every net whose pins changed loses its wires, incremental global routing
+3. The routed ECO of 1.1 runs on what the patch touched, with the start's
+   parasitics and no wire on the new nets: a buffer ahead of each pin over
+   the slew limit, and hold buffers ahead of each endpoint under 10 ps at
+   either corner until it reaches 10 ps, while setup allows. They are
+   legalised as in step 2.
+4. Every net whose pins changed loses its wires, incremental global routing
    ends, and the detailed router, the antenna repair and the fill of the
    route stage run. New fill takes the prefix ``ECO_FILL_``.
-4. The block is extracted in a session of its own. The routed ECO of 1.1
-   then runs on what the patch touched: a buffer ahead of each pin over the
-   slew limit, and hold buffers ahead of each endpoint under 10 ps at either
-   corner, while setup allows. An endpoint that the patch did not touch is
-   left as 1.1 had it.
-5. The new cells are placed and routed as in step 2 and 3, and the flow's
-   last stage (report, GDS) runs on the result.
+5. The block is extracted in a session of its own. Setup paths through
+   touched cells under 10 ps at SS get the SLVT cell of the same footprint
+   (hold buffers excepted), which needs no new wire, and the stage stops if
+   one stays under 0 ps. Only hold under the release's 6 ps bar, or a slew
+   miss, sends the touched part through buffers, legalisation and routing
+   again. An endpoint that the patch did not touch is left as 1.1 had it.
+6. The flow's last stage (report, GDS) runs on the result.
 
 Timing of the change
 ~~~~~~~~~~~~~~~~~~~~
@@ -416,8 +428,11 @@ The count's adder starts at ``clipped_held``, a register, so the path from
 the saturation compare ends at ``clipped_held`` and is as short as the one
 into ``ffe_sample`` beside it. The count path is a 2-bit add, a 16-bit
 increment and the stop, within one clk period. The count enters the
-readback word through one AND-OR gate ahead of ``rb_hold``, whose other
-paths are unchanged. ``clip_clear_hclk`` and ``hold_clip_clear`` are hclk
+readback word through the selector ahead of ``rb_hold``. That gate also
+sits at the end of the 38-way readback select, which the Vt recovery of 1.1
+left at about 30 ps, so the select paths lose the selector's delay and the
+routed repair gives them SLVT cells again. On the first trial, bit 15 went
+from +34.8 to -76.5 ps before the repair. ``clip_clear_hclk`` and ``hold_clip_clear`` are hclk
 registers on paths that the constraints already bound.
 
 Each new flop adds one flop to a chain: the scan shift check walks every

@@ -204,3 +204,125 @@ optimisation). A multiplexer with an unknown select gives X there where the
 RTL would take one branch, so it is more pessimistic than the RTL. The scan
 shift runs in Verilator, which has no X, so a chain passes only when the
 pattern pushed in comes out at the right length.
+
+Revision 1.2
+------------
+
+Revision 1.2 adds the receive clip counter (the ec_thp interface,
+Revision 1.2). Its RTL, model and testbench changes are patches on the
+release 1.1 sources, and ``scripts/eco_sources.sh eco/clip_count
+build/eco_clip/src`` applies them to a copy, which
+``signoff/ec_thp_clip.toml`` checks. The bench keeps its twelve runs and
+every 1.1 check. The new checks sit at the end of the extremes run, after
+its 1.1 steps, which therefore run as before.
+
+The model counts clipped samples from its own differences a - E - bw, in
+the cycle in which each pair is on the FFE port, and restarts the count
+from that cycle's samples at a landing that carries CLIP_CLEAR. A
+CLIP_COUNT read is judged like a TAPk read: the count must have stood at
+the value read in some clk cycle of the read. Where the model takes an FFE
+pair as seen after a landing, it can't tell a clipped 1023 from an
+unclipped one, so it keeps the count as a range. The reads that the table
+calls exact also fail when that range is wider than one value. A landing
+that changes nothing the pairs in flight use (CTRL alone, with errors off
+and traffic paused, or a clear bit alone) is modelled exactly, with no
+pair taken as seen.
+
+The extremes run first clears the taps and fills the history with +96
+(symbol +3 at precoder tap 0), so that every tap sees the same signs and
+single errors move all 36 taps alike. Taps at 1 with random symbols then
+give estimates within about 20 of 0, which puts the ADC codes at each end
+of the range right at the clip point. Taps at 511 with +96 samples give an
+estimate of 27,594, so every sample clips.
+
+======================================= ============================================================
+check                                   how the extremes run makes it
+======================================= ============================================================
+both lanes, both signs                  bw at 511 with ADC codes -512 to -505, then bw at -512
+                                        with codes 504 to 511, 1,600 cycles each; the run fails
+                                        unless each lane has 100 clipped samples at each limit
+1023 and -1024 that must not count      the same phases; the run fails unless each lane has 20
+                                        unclipped outputs at each limit (61 to 95 in the run)
+gaps in ``ffe_valid``                   the 225-in-256 strobe for half of each phase and at the
+                                        stop, and paused traffic, where the last difference
+                                        stays clipped in the pipeline
+stop at 65,535                          30,000 cycles of clipped pairs, then 4,000 with the strobe,
+                                        then an exact read of 65,535 (70 us of simulation in all)
+clear with traffic paused               CTRL = 0x400 before the first phase and before the stop;
+                                        exact reads of 0
+landings without the clear              CTRL and STEP writes between phases; exact reads after
+clear landing in clipped traffic        CLIP_CLEAR with TAP_CLEAR in one write while every sample
+                                        clips; the bench searches the landing window for the cycle
+                                        at which the cleared taps reach the FFE port, as for any
+                                        landing, and the exact read afterwards must hold the
+                                        clipped samples from the landing cycle on (about 20)
+reads during a clear                    three CLIP_COUNT reads while that transfer lands
+``rst_n``                               at 65,535 with every sample clipping: a read whose address
+                                        phase ``rst_n`` follows by up to 3.75 ns, and reads while
+                                        it is low, each 0; an exact read of 0 afterwards
+``hresetn`` alone                       a THP_TAP transfer in flight and CLIP_CLEAR written behind
+                                        it when ``hresetn`` falls; exact reads in the first hclk
+                                        cycle after it and after the transfer, both unchanged
+ID and CTRL[10]                         every ID and CTRL read of every run, through the model's
+                                        register file
+======================================= ============================================================
+
+Results of ``signoff run signoff/ec_thp_clip.toml --only
+design,bench,coverage,mutants`` on the patched copy: the bench passes 16
+of 16 items, with 5.5 s of simulation in all against 3.7 s for 1.1 (the
+extremes run takes 0.5 s of wall time, the precoder run 1.7 s), coverage reaches 100% of lines (481 of 481) and
+98.97% of branches (193 of 195, the same two as 1.1), and the mutants
+check catches 29 of 30 drawn mutants and 17 of 20 in control logic. Its
+draw holds one mutant of the counter (the register file's CLIP_CLEAR
+stuck at 0), which the extremes run catches, and the survivors are the
+four of 1.1 above. The base still passes its own bench run, 16 of 16.
+
+Faults
+~~~~~~
+
+Three patches in tests/cases plant a counter bug in the patched copy.
+Applied to a copy of build/eco_clip/src and run through ``signoff run
+--only bench`` with a configuration pointing there, each fails the
+extremes run and passes the other eleven (15 of 16 items):
+
+======================= =============================== ===============================================================
+patch                   bug                             what the extremes run prints
+======================= =============================== ===============================================================
+clip_no_enable.patch    the clipped flags are taken in  ``CLIP_COUNT read 1568 during cycles 16017..16041, model held
+                        every cycle, ``ffe_valid`` or   1479..1479``, the first exact read after the -1024 phase, and 5
+                        not                             errors in all
+clip_no_clear.patch     CLIP_CLEAR never clears         ``CLIP_COUNT read 6522 during cycles 14353..14377, model held
+                                                        0..0``, the read after the first clear, and 13 errors in all
+clip_no_stop.patch      the count wraps past 65,535     ``CLIP_COUNT read 1882 during cycles 53213..53237, model held
+                                                        65535..65535``, and 2 errors in all
+======================= =============================== ===============================================================
+
+Ten more bugs, planted in a scratch copy and each selected by a plusarg in
+one build, failed the extremes run too: unclipped outputs at a limit
+counted, lane 1 not counted, the clear dropping the samples of its own
+cycle, the stop stuck at 65,535, the count or the held flags without their
+reset, the register file's CLIP_CLEAR kept through ``hresetn``, kept after
+its transfer or set by every CTRL write, and the clear acting outside a
+landing.
+
+``scripts/unit_tests.sh`` and ``scripts/sim_4state.sh`` take the root of the
+sources under test from ``SRC`` (the project root by default), so
+``SRC=build/eco_clip/src`` runs them on the patched copy with the
+project's own benches. Both pass on the copy and on the base, and each unit
+case in tests/cases still fails its bench on the copy. The unit benches
+leave the new ``cfg_cdc`` ports unconnected, which Icarus accepts on both.
+
+What the checks leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Only the extremes run, at seed 1 and hclk 5.0 ns, drives clipping. The
+other runs read CLIP_COUNT only as 0, because channel traffic never clips,
+and the ``rst_n`` checks are one fall at one random phase, not a sweep. A
+clear that lands in the cycle the count reaches 65,535 is not driven, nor
+``hresetn`` falling while a CLIP_COUNT read waits, nor a CLIP_CLEAR carried
+by the first transfer after ``rst_n``. The clear in traffic relies on the
+interface's timing of TAP_CLEAR in traffic, which 1.1 checked only with
+traffic paused, so a fault in both would show as a failed landing search,
+not as a wrong count. ``config_hold`` does not watch ``hold_clip_clear``,
+which loads with ``hold``, and the four-state bench never reads
+CLIP_COUNT.

@@ -257,12 +257,13 @@ proc repair_touched {touched_nets trigger target label} {
     incr index
   }
 
-  # setup: cells on failing paths through the touched cells take the SLVT
-  # cell of the same footprint, which needs no new wire
+  # setup: cells on paths under the margin through the touched cells take
+  # the SLVT cell of the same footprint, which needs no new wire
+  set setup_margin 10
   set swapped 0
   for {set round 0} {$round < 10} {incr round} {
     set found 0
-    foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 500 -endpoint_path_count 1] {
+    foreach path [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 500 -endpoint_path_count 1] {
       set cells {}
       set through 0
       foreach point [get_property $path points] {
@@ -280,7 +281,7 @@ proc repair_touched {touched_nets trigger target label} {
       foreach cell $cells {
         set master [get_property [get_lib_cells -of_objects $cell] name]
         if {[regexp {^(.*)_ASAP7_75t_[LR]$} $master -> base] && ![string match "*DFF*" $base]
-            && ![string match "SDF*" $base] && ![string match "ICG*" $base]} {
+            && ![string match "SDF*" $base] && ![string match "ICG*" $base] && ![string match "HB*" $base]} {
           set faster [get_lib_cells -quiet */${base}_ASAP7_75t_SL]
           if {[llength $faster]} {
             replace_cell $cell [lindex $faster 0]
@@ -295,6 +296,14 @@ proc repair_touched {touched_nets trigger target label} {
     }
   }
   utl::info FLW 312 "ECO $label: $swapped cells on failing setup paths to SLVT"
+  foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set cell [get_cells -quiet -of_objects [get_property $point pin]]
+      if {$cell ne "" && [dict exists $touched_cells [[sta::sta_to_db_inst $cell] getName]]} {
+        error "ECO $label: setup at [get_full_name [get_property $path endpoint]] is still [format %.1f [sta::time_sta_ui [get_property $path slack]]] ps"
+      }
+    }
+  }
 
   set endpoints {}
   foreach path [find_timing_paths -path_delay min -slack_max $trigger -group_path_count 1000 -endpoint_path_count 1] {

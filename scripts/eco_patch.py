@@ -388,12 +388,12 @@ class Patch:
         best = None
         for terms, inside, select_needed in options:
             select_cost = len(select_needed) + len(terms) + sum(0 if positive else 1 for _, positive in terms)
-            if best is not None and select_cost + 1 >= best[0]:
+            if best is not None and select_cost + 2 >= best[0]:
                 continue
             for data, data_positive, taken, data_needed in data_options:
                 if numpy.any((taken ^ new_value) & inside):
                     continue
-                cost = 1 + len(terms) + len(select_needed | data_needed) \
+                cost = 2 + len(terms) + len(select_needed | data_needed) \
                     + sum(0 if positive else 1 for _, positive in terms) + (0 if data_positive else 1)
                 if best is None or cost < best[0]:
                     best = (cost, terms, data, data_positive)
@@ -406,9 +406,13 @@ class Patch:
             select_net = term_nets[0]
         else:
             select_net = self.gate("AND2x2_ASAP7_75t_R", {"A": term_nets[0], "B": term_nets[1]})
+        # The present net is the late one (a readback word comes out of a
+        # deep select), so it passes one AND-OR gate and the rest is
+        # formed ahead of it.
         other_net = self.gate("INVx1_ASAP7_75t_R", {"A": select_net})
         data_net = self.polar(data, data_positive) if not data.startswith("1'b") else self.resolve(data)
-        name = self.gate("AO22x1_ASAP7_75t_R", {"A1": select_net, "A2": data_net, "B1": other_net, "B2": old})
+        taken_net = self.gate("AND2x2_ASAP7_75t_R", {"A": select_net, "B": data_net})
+        name = self.gate("AO21x1_ASAP7_75t_R", {"A1": other_net, "A2": old, "B": taken_net})
         self.rectified[label] = f"selector of {cost} gates in place of a copy of {copy_cost}"
         return name
 
@@ -523,6 +527,27 @@ class Patch:
                     fail(f"{key} is {len(layout_instance)} instances in the layout")
                 old = self.layout.instances[layout_instance[0]][1].get(pin)
                 self.reconnect.append((layout_instance[0], pin, old, target))
+
+    def isolate(self, limit=3):
+        """A layout net that would feed more than a few new gates feeds one
+        new buffer, which feeds them, so its own paths keep their timing."""
+        new = set(self.new_nets)
+        uses = collections.defaultdict(list)
+        for name, (cell, connections, role) in self.new_cells.items():
+            if role != "logic":
+                continue
+            for pin, net in connections.items():
+                if (self.library.direction(cell, pin) == "input" and net not in new
+                        and net not in self.clock_nets and not net.startswith("1'b")):
+                    uses[net].append((name, pin))
+        self.isolated = {}
+        for net, users in sorted(uses.items()):
+            if len(users) <= limit:
+                continue
+            buffer_net = self.gate("BUFx2_ASAP7_75t_R", {"A": net})
+            for name, pin in users:
+                self.new_cells[name][1][pin] = buffer_net
+            self.isolated[net] = len(users)
 
     def locate(self):
         """A place for each new cell: the mean of what it connects to."""
@@ -741,6 +766,7 @@ def main():
     for attempt in range(3):
         patch.reset()
         patch.build()
+        patch.isolate()
         patch.locate()
         patch.clock_and_scan()
         patch.sweep()
@@ -770,6 +796,7 @@ def main():
     lines += [f"changed {key}/{pin}" for key, pin in sorted(changed)]
     lines += [f"new {key}/{pin}" for key, pin in sorted(new)]
     lines += [f"inputs {label}: {how}" for label, how in sorted(patch.rectified.items())]
+    lines += [f"buffered {net}: {count} new loads behind one buffer" for net, count in sorted(patch.isolated.items())]
     lines += [f"scan {flop} before {other}" for flop, other in sorted(patch.scan_before.items())]
     lines += [f"removed {name}" for name in patch.dead]
     text = "\n".join(lines) + "\n"

@@ -1,4 +1,5 @@
-# Picture of a placed database: openroad -python -exit scripts/layout_picture.py DB PNG [WIDTH]
+# Picture of a placed database: openroad -python -exit scripts/layout_picture.py DB PNG [WIDTH [PREFIXES]]
+# Cells whose names start with one of the comma-separated PREFIXES are drawn in red on top.
 import sys
 
 import klayout.db as kdb
@@ -7,6 +8,7 @@ import odb
 
 source, picture = sys.argv[1], sys.argv[2]
 width = int(sys.argv[3]) if len(sys.argv) > 3 else 900
+marked = tuple(sys.argv[4].split(",")) if len(sys.argv) > 4 else ()
 
 database = odb.dbDatabase.create()
 odb.read_db(database, source)
@@ -25,6 +27,7 @@ styles = {
     "sram": (5, 0x707070, 0x202020),
     "blockage": (6, 0xd04040, 0xd04040),
     "pin": (7, 0x202020, 0x202020),
+    "marked": (8, 0xe02020, 0xe02020),
 }
 layers = {name: layout.layer(number, 0) for name, (number, _, _) in styles.items()}
 
@@ -37,7 +40,9 @@ add("outline", block.getDieArea())
 add("outline", block.getCoreArea())
 for inst in block.getInsts():
     master = inst.getMaster()
-    if master.isBlock():
+    if marked and inst.getName().startswith(marked):
+        add("marked", inst.getBBox())
+    elif master.isBlock():
         add("sram", inst.getBBox())
     elif master.getType() in ("CORE_WELLTAP", "ENDCAP", "CORE_SPACER"):
         continue

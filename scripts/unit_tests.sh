@@ -1,33 +1,41 @@
 #!/bin/bash
-# Unit benches of single modules in Icarus: scripts/unit_tests.sh [case.patch]
-# A patch is applied to a copy of rtl/, tb/ and tests/ in build/checks/unit, never to the tree itself.
+# Unit benches of single modules in Icarus: [SRC=dir] scripts/unit_tests.sh [case.patch]
+# SRC is the root of the rtl/ and tb/ under test (default: the project root); the
+# benches in tests/ are the project's. A patch is applied to a copy in
+# build/checks/unit, never to the tree itself.
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 work=$root/build/checks/unit
-rm -rf "$work"
-mkdir -p "$work"
 
 fail() {
   echo "FAIL unit: $*"
   exit 1
 }
 
+src=$(cd "$root" && cd "${SRC:-.}" && pwd) || fail "no source root ${SRC:-}"
+[ -d "$src/rtl" ] || fail "no rtl/ in $src"
+rm -rf "$work"
+mkdir -p "$work"
+
 for tool in iverilog vvp patch timeout; do
   command -v $tool >/dev/null || fail "no $tool"
 done
 
 # sources, with a case applied to a copy
-source_root=$root
+source_root=$src
+test_root=$root
 if [ $# -gt 0 ]; then
   [ -f "$1" ] || fail "no patch $1"
   patch_file=$(realpath "$1")
   source_root=$work/copy
+  test_root=$source_root
   mkdir -p "$source_root"
-  cp -r "$root/rtl" "$root/tb" "$root/tests" "$source_root/"
+  cp -r "$src/rtl" "$src/tb" "$root/tests" "$source_root/"
   (cd "$source_root" && patch -p1 --batch --quiet < "$patch_file") || fail "patch $1 does not apply"
   echo "unit: RTL with $1 applied, in $source_root"
 fi
+[ "$src" = "$root" ] || echo "unit: RTL from $src"
 
 # benches and the sources each reads
 declare -A sources=(
@@ -38,9 +46,10 @@ declare -A sources=(
 )
 benches="history_reset readback_capture config_hold sram_read_gate"
 for bench in $benches; do
-  for file in ${sources[$bench]} tests/unit/${bench}_tb.sv; do
+  for file in ${sources[$bench]}; do
     [ -f "$source_root/$file" ] || fail "missing $file"
   done
+  [ -f "$test_root/tests/unit/${bench}_tb.sv" ] || fail "missing tests/unit/${bench}_tb.sv"
 done
 
 # build and run each bench
@@ -50,7 +59,7 @@ failed=""
 for bench in $benches; do
   echo "unit: $bench"
   (cd "$source_root" && iverilog -g2012 -o "$work/$bench.vvp" -s ${bench}_tb \
-    ${sources[$bench]} tests/unit/${bench}_tb.sv) > "$work/$bench.build.log" 2>&1
+    ${sources[$bench]} "$test_root/tests/unit/${bench}_tb.sv") > "$work/$bench.build.log" 2>&1
   if [ $? -ne 0 ]; then
     tail -20 "$work/$bench.build.log"
     echo "FAIL unit: $bench: iverilog failed, see $work/$bench.build.log"

@@ -72,13 +72,24 @@ what = "unread_input"
 names = ["htrans[0]"]
 reason = "a transfer is taken on htrans[1] alone, which tells NONSEQ and SEQ from IDLE and BUSY"
 
-# The ECO starts from the rebuilt routed 1.1 block and may add cells in free
-# sites, rewire what the change needs and remove what it replaces.
+# The ECO starts from the rebuilt routed 1.1 block. It adds cells in free
+# sites and rewires what the change needs. The removed cells are the old
+# readback and read-state logic that the patch replaces (eco_patch.txt of the
+# ECO's reports lists them), and the added sinks are the change's new flops.
 [frozen]
 start = "build/flow/results/asap7/ec_thp/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "to be filled from the first ECO run"
+except = [
+  "_067684_", "_067685_", "_067686_", "_067687_", "_067688_", "_067689_",
+  "_067690_", "_067700_", "_067701_", "_067702_", "_067703_", "_067704_",
+  "_067705_", "_067706_", "_067707_", "_067708_", "_067709_", "_067710_",
+  "_106459_", "_106460_", "_106461_", "_106464_", "_106467_", "_106468_",
+  "_106469_", "_106470_", "_106471_", "_106745_", "_106746_", "_106747_",
+  "_106748_", "_106749_",
+  "u_cancel.clip_count*", "u_cancel.clipped_held*", "u_ahb_regs.clip_clear_hclk*",
+  "u_cfg_cdc.hold_clip_clear*",
+]
+reason = "the 32 removed cells drove only inputs that the patch rewires (readback word bits, hrdata[1], read_state and hreadyout), and the 20 new flops of the clip counter, its clear and its select are new sinks of the clk and hclk trees"
 
 # ECO size
 [[goal]]
@@ -121,3 +132,19 @@ needs = [
   "build/eco_clip/flow/results/asap7/ec_thp/base/1_2_yosys.v",
   "build/eco_clip/flow/results/asap7/ec_thp/base/6_final.v",
 ]
+
+# count bugs planted in the patched copy, each of which the bench must catch
+[[fault]]
+name = "clip_no_enable"
+build = "patch -p1 --quiet -i tests/cases/clip_no_enable.patch"
+fails = "bench"
+
+[[fault]]
+name = "clip_no_clear"
+build = "patch -p1 --quiet -i tests/cases/clip_no_clear.patch"
+fails = "bench"
+
+[[fault]]
+name = "clip_no_stop"
+build = "patch -p1 --quiet -i tests/cases/clip_no_stop.patch"
+fails = "bench"

@@ -220,12 +220,7 @@ Revision 1.2 of ec_thp: the receive clip counter (CLIP_COUNT at 0x194, CTRL[10] 
    localparam logic [11:0] ADDR_ID = 12'h000;
    localparam logic [11:0] ADDR_CTRL = 12'h004;
    localparam logic [11:0] ADDR_STATUS = 12'h008;
-@@ -40,10 +40,14 @@
-   localparam logic [11:0] ADDR_WIN_DELAY0 = 12'h020;
-   localparam logic [11:0] ADDR_TAP0 = 12'h100;
-   localparam logic [11:0] ADDR_BW = 12'h1A0;
-+  localparam logic [11:0] ADDR_CLIP_COUNT = 12'h194;
- 
+@@ -44,6 +44,9 @@
    // readback index of the baseline-wander accumulator
    localparam int BW_INDEX = TAPS;
  
