@@ -197,18 +197,7 @@ class Library:
         for cell_match in re.finditer(r"\n\s*cell\s*\(\s*\"?([\w]+)\"?\s*\)\s*\{", text):
             cell = cell_match.group(1)
             start = cell_match.end()
-            depth = 1
-            position = start
-            while depth:
-                next_open = text.find("{", position)
-                next_close = text.find("}", position)
-                if next_open != -1 and next_open < next_close:
-                    depth += 1
-                    position = next_open + 1
-                else:
-                    depth -= 1
-                    position = next_close + 1
-            body = text[start:position]
+            body = text[start:self.block_end(text, start)]
             if re.search(r"\b(ff|latch|clock_gating_integrated_cell|statetable)\b\s*[\(:]", body):
                 self.sequential.add(cell)
             outputs = {}
