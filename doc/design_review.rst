@@ -584,3 +584,49 @@ both on the ECO layout. C3 needs a bench case, and C12 to C15 need changes
 to the scripts, the plan and the package. The four-state simulation of the
 patched sources and the flow's last stage on the trial were not run for
 this review, and neither were power and IR on the trial.
+
+Closure on the ECO layout
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rehearsal ECO layout (``make eco-flow`` on the rebuilt 1.1 block, with
+the committed scripts that C12 to C14 asked for) was signed off with
+``signoff run signoff/ec_thp_clip.toml``, SIGNOFF PASS with 31 checks, and
+its figures are the ones below. The release run of the same commit repeats
+them (runs/eco_clip_count.rst).
+
+==== ======= ==============================================================
+id   status  how it was closed
+==== ======= ==============================================================
+C3   open    No bench case puts ``hresetn`` inside the wait states of a
+             CLIP_COUNT read. It is listed under the open items of the
+             release.
+C7   closed  Sign-off setup slack at SS is +26.2 ps (1.1: +29.9 ps). The
+             ECO's setup step turned 35 cells to SLVT (31 before routing
+             and 4 after), and sign-off counts 32 start cells resized. The
+             selectors stay at the mean of what they connect to.
+C8   closed  Sign-off hold slack is +22.9, +16.5 and +10.0 ps at SS, TT and
+             FF, in func and in shift. No hold buffer was added.
+C9   closed  ``make eco-check-scan`` shifted all eight chains, now 576,
+             575, 577, 576, 592, 575, 576 and 200 flops. With the final
+             script, 14 count bits and both ``clipped_held`` go into chain
+             4, one count bit each into chains 2 and 3, which therefore
+             change their inversion, and both hclk flops into chain 7.
+             Each new flop takes the leaf of the flop that it stands
+             before, so no lockup is needed.
+C10  closed  The frozen check passes with the 32 removed cells and the 20
+             new sinks in ``except``. The removed names are those of the
+             rebuilt 1.1 block, whose DEF equals the 1.1 release build's.
+C11  closed  ``make eco-check-clock`` passes: insertion 328.4, 220.3 and
+             259.2 ps at SS, FF and TT, skew 50.3, 47.0 and 47.3 ps, and
+             the slowest clock-pin edge 28.4 ps at TT.
+C12  closed  Hold cells (HB) are left out of the SLVT step, hold is read
+             after it in the same repair, and the stage stops with an
+             error when a path through a touched cell stays under 0 ps.
+C13  closed  The rehearsal used the committed script. Its patch adds 216
+             cells (20 flops) and removes the same 32 cells.
+C14  closed  The plan gives both triggers: 10 ps before routing, 6 ps
+             after it.
+C15  closed  ``ADDR_CLIP_COUNT`` is gone from the patch. ``ADDR_BW`` stays,
+             because the 1.1 RTL is not changed outside the ECO's
+             patches, and it reaches no logic.
+==== ======= ==============================================================

@@ -151,12 +151,16 @@ in the netlist. The scan flop has only an inverting output, so a chain
 inverts the data of every flop behind it. ``scan_out`` follows the last flop
 of its chain in functional use too.
 
-======= ======== ========
-chain   clock    flops
-======= ======== ========
-0 to 6  ``clk``  576, 575, 576, 575, 576, 575, 576
-7       ``hclk`` 198
-======= ======== ========
+======= ======== =================================== ===================================
+chain   clock    flops in 1.1                        flops in 1.2
+======= ======== =================================== ===================================
+0 to 6  ``clk``  576, 575, 576, 575, 576, 575, 576   576, 575, 577, 576, 592, 575, 576
+7       ``hclk`` 198                                 200
+======= ======== =================================== ===================================
+
+Release 1.2 adds its 20 flops to four chains (see Release 1.2 below).
+Chains 2 and 3 then grow by one flop each and change their inversion, and
+chain 4, at 592 flops, sets the shift length.
 
 Modes and constraints
 ---------------------
@@ -240,3 +244,48 @@ from its bound in the SDC. Flat timing at the top reads hold inside a
 block a few ps worse than the block alone (the kit's closing notes give 4
 to 6 ps); the block's hold repair keeps 10 ps at FF, and the smallest hold
 slack at a port is 9.9 ps (``scan_in``) and 11.0 ps (``haddr``).
+
+Release 1.2
+-----------
+
+Release 1.2 is the 1.1 layout with the receive clip counter added as a
+functional ECO. The outline, the pins and their order, the power grid, the
+clock tree and the place of every 1.1 cell are unchanged, so a top that
+places 1.1 takes 1.2 in the same slot with the same LEF.
+
+The register change, in full under Revision 1.2 of the ec_thp interface:
+
+========== ============ ===================================================
+address    register     change
+========== ============ ===================================================
+0x000      ID           reads 0x4543_0102 (1.1: 0x4543_0100)
+0x004      CTRL         [10] CLIP_CLEAR, write 1, reads 0, carried by the
+                        next configuration transfer as TAP_CLEAR is
+0x194      CLIP_COUNT   new, read-only: clipped samples on ``ffe_*`` since
+                        the last clear, in [15:0], stopping at 65,535, read
+                        through the tap readback handshake
+========== ============ ===================================================
+
+The driver must read CLIP_COUNT as a TAPk read, with its wait states. It
+keeps counting through ``hresetn`` and is cleared by ``rst_n``.
+
+``make eco-views`` writes the views of the ECO layout into
+``build/eco_clip/views``, and ``make eco-check-views`` checks them as it
+checks 1.1's. The LEF is byte for byte 1.1's (views/ec_thp.lef), and the
+1.2 timing models are committed in views/clip_count. The views check on the
+1.2 models, from the rehearsal ECO layout:
+
+=========================== ====== ===== ==================================
+arcs                        corner count model optimistic by (ps)
+=========================== ====== ===== ==================================
+input setup                 SS     208   -0.1 (``rst_n`` fall) to 2.8
+                                         (``hwdata[9]`` rise)
+clock-to-output             SS     162   -0.9 to -0.2
+input hold                  FF     206   -0.7 to 0.3
+clock-to-output             FF     162   1.1 to 1.5
+=========================== ====== ===== ==================================
+
+The ranges are 1.1's to the tenth of a ps, and the port skew is 28.0 ps
+(1.1: 28.4 ps). Power on the sustained workload is 49.48 mW
+(1.1: 49.45 mW), IR drop 1.72%, and the smallest hold slack at FF is
+10.0 ps.

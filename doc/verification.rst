@@ -297,6 +297,13 @@ clip_no_stop.patch      the count wraps past 65,535     ``CLIP_COUNT read 1882 d
                                                         65535..65535``, and 2 errors in all
 ======================= =============================== ===============================================================
 
+Each patch is also a ``[[fault]]`` of signoff/ec_thp_clip.toml, applied
+from the project root (the patches name build/eco_clip/src), beside the
+fault of the patch check (``tests/cases/eco_patch_swapped_input.sed``,
+which gives one count bit ``scan_en`` for its adder output in the final
+netlist, and which ``make eco-check-patch`` must report). Sign-off's faults
+check on the rehearsal ECO layout caught all four.
+
 Ten more bugs, planted in a scratch copy and each selected by a plusarg in
 one build, failed the extremes run too: unclipped outputs at a limit
 counted, lane 1 not counted, the clear dropping the samples of its own

@@ -20,6 +20,9 @@ closing run, fresh clone      GDS, release     +107     0         +16.7 (7)  0  
 1.1 closing attempt           routed ECO       (8)                                                       closing_1_1_attempt.rst
 1.1 release, fresh clone      GDS, release     +29.9    0         +9.9 (9)   0          0     7,238      release_1_1.rst
 1.0 rebuilt, fresh clone      GDS, sign-off    +107     0         +16.7 (10) 0          0     7,632      release_1_1.rst
+1.2 clip ECO, trial           ECO, sign-off    +29.8    0         +9.5 (11)  0          n/a   7,259      eco_clip_count.rst
+1.2 clip ECO, rehearsal       ECO, sign-off    +26.2    0         +10.0 (12) 0          0     7,260      eco_clip_count.rst
+1.2 release, fresh clone      ECO, release     +26.2    0         +10.0 (13) 0          0     7,260      eco_clip_count.rst
 ============================= ================ ======== ========= ========== ========== ===== ========== =========================
 
 (1) Ideal clocks, before the tree and hold repair: SRAM read-address pins
@@ -54,3 +57,20 @@ setup floor. Every sign-off check passes, and so does the release run.
 lock of release 1.1, after 1.1 was signed off. Every sign-off check passes
 with the same figures as the 1.0 closing run, the views and the record
 among them.
+
+(11) func at FF, the scan input of ``u_cfg_cdc.hold[52]``. The clip
+counter ECO by hand on the 1.1 release build, with AND-OR selectors of one
+gate and no buffering of shared nets. Sign-off ran only placement,
+structure, parasitics, electrical, slack, corners, crossings, frozen,
+equiv, clocks and routing. All passed except frozen, whose exceptions were
+then written from its list.
+
+(12) func at FF. ``make eco-flow`` on the 1.1 block rebuilt in the working
+checkout (its ``6_final.def`` equal to the 1.1 release build's), then the
+ECO's checks and views and ``signoff run signoff/ec_thp_clip.toml
+--record``. Every check passes.
+
+(13) func at FF. One ``make signoff`` from a fresh clone of commit ed81f11
+builds 1.1 and the ECO and signs off both configurations; the ECO's
+``--release`` run passes on the same layout.
+

@@ -23,6 +23,7 @@ logic blue and buffers green.
 |---|---|---|
 | 1.0 | 62e0ff3 | runs/signoff_closing.rst |
 | 1.1 | e7b2e73 | runs/release_1_1.rst |
+| 1.2 | ed81f11 | runs/eco_clip_count.rst |
 
 Releases are named by commit. The repository holds no release tags.
 
@@ -34,6 +35,32 @@ also the bench and the reference model) and `signoff/pending` empty. `signoff ru
 the same layout then passed too. After 1.1, commit 62e0ff3 was built once
 more from a fresh clone and passed sign-off with the figures, views and
 record of 1.0 (runs/release_1_1.rst). The figures below are those of 1.1.
+
+Release 1.2 adds the receive clip counter of revision 1.2 of the interface
+(CLIP_COUNT at 0x194, CTRL[10] CLIP_CLEAR, ID 0x4543_0102) as a functional
+ECO on the routed 1.1 database, with no new floorplan, placement, pins or
+outline. The RTL, model, bench and flow of 1.1 are unchanged, and now stand
+in the lock. The change is a set of patches in eco/clip_count, applied to a
+copy of the sources in `build/eco_clip/src`, synthesised as the base is,
+and put into a copy of the routed 1.1 block by scripts/eco_patch.py and
+scripts/eco_functional.tcl. One `make signoff` builds 1.1 (its `6_final.def`
+has the checksum of the 1.1 release build), runs the ECO on it and signs
+off both configurations:
+signoff/ec_thp.toml on the 1.1 layout and signoff/ec_thp_clip.toml on the
+ECO layout. The ECO's own sign-off adds `frozen` (nothing of 1.1 moved, 32
+replaced cells removed, 20 new clock sinks) and `equiv` against the patched
+synthesis.
+
+From a fresh clone of ed81f11 beside the lock (which now also holds the
+RTL, constraints, flow and design file of 1.1), one `make signoff` ended in
+SIGNOFF PASS for both configurations: 31 checks for ec_thp and 32 for
+ec_thp_clip, `frozen` and `record` among them. `signoff run
+signoff/ec_thp_clip.toml --release` on the same layout passed too
+(runs/eco_clip_count.rst). The ECO's record rows were written by `--record`
+on the rehearsal layout, whose `6_final.def` equals the release run's.
+
+Since the lock now holds 1.1's RTL, a rebuild of release 1.0 no longer
+matches it, and 1.0 is judged without the lock beside it.
 
 Release 1.1 keeps the outline, pins, power grid and every target of 1.0
 and spends less: each SRAM clock pin is gated by its port's enable, hold is
@@ -82,6 +109,22 @@ project's own scripts hold the hold-buffer count and the SLVT share
 | power_mw, sustained workload | 67.6 | at most 66.0 | 49.5 |
 | hold slack at SS and FF | +16.7 / +17.4 ps | at least +6 ps | +23.3 / +9.9 ps |
 
+Release 1.2 keeps the 1.1 targets and adds two of its own, on the size of
+the ECO. All five are goals in signoff/ec_thp_clip.toml:
+
+| release target | 1.1 | 1.2 target | 1.2 |
+|---|---|---|---|
+| cells_added by the ECO | n/a | at most 400 | 216 (20 flops) |
+| nets_rerouted by the ECO | n/a | at most 1,000 | 570 |
+| cell_area_um2 | 7,237.7 | at most 7,300 | 7,260.1 |
+| power_mw, sustained workload | 49.5 | at most 66.0 | 49.5 |
+| hold slack at SS and FF | +23.3 / +9.9 ps | at least +6 ps | +22.9 / +10.0 ps |
+| setup slack at SS | +29.9 ps | at least 0 | +26.2 ps |
+| hold buffers, SLVT share | 1,171, 0.32% | at most 2,500, 10% | 1,171, 0.44% |
+
+The 1.2 figures come from the ECO layout of the release run of commit
+ed81f11 (runs/eco_clip_count.rst).
+
 The 1.1 figures come from the release run of commit e7b2e73
 (runs/release_1_1.rst), the 1.0 figures from runs/signoff_closing.rst.
 The 1.0 hold-buffer count is that of its layout (runs/measure_1_0.rst).
@@ -104,7 +147,23 @@ claimed); finding 3 (the drc check drawn with three more seeds on the
 release layout, and nine more after it, runs/release_1_1.rst); the review rows U1 to U14 of the
 SRAM clock gates, with routed figures.
 
+Closed for 1.2: the clip counter, specified in revision 1.2 of the
+interface and tested in the bench's `extremes` run (both lanes, both
+signs, the limits from in-range differences, gaps, the stop, the clear in
+its landing cycle, reads during a clear and the resets, ID); its ECO on the
+routed 1.1 block with every 1.1 bench run still passing; the three count
+faults and the patch check's fault; the review rows C1, C2 and C4 to C15
+(doc/design_review.rst); both configurations signed off from one
+`make signoff`, and the ECO's `--release` run.
+
 Open, and known limits:
+
+- Review row C3: no bench case puts `hresetn` inside the wait states of a
+  CLIP_COUNT read (nor of a TAPk or BW read). Only the `extremes` run
+  makes samples clip, and a clear landing as the count reaches 65,535 is
+  not driven.
+- The ECO moved the longest scan chain from 576 to 592 flops, and chains
+  2 and 3 changed their inversion (doc/integration.rst).
 
 - The SRAM timing and power are estimates from a typical-only view.
 - Four mutants survive the locked bench, since no port shows them, one of
@@ -122,11 +181,13 @@ Open, and known limits:
 
 ## Hand-off
 
-`make views` writes the views for the top level into `build/flow/views`:
+`make views` writes the views of 1.1 for the top level into `build/flow/views`,
+and `make eco-views` those of 1.2 into `build/eco_clip/views`:
 GDS, LEF, SS and FF timing models, the scan-inserted netlist, SPEF and the
 SDC of each mode, and checks them against each other and the routed block
-(`make check-views`). The LEF and both timing models are also committed in
-`views/`, and sign-off compares them with the ones it builds.
+(`make check-views`, `make eco-check-views`). The LEF and both timing
+models are also committed in `views/` (1.2's models in `views/clip_count`;
+its LEF is 1.1's), and sign-off compares them with the ones it builds.
 doc/integration.rst tells how the block is placed, powered, clocked and
 tested.
 
@@ -135,8 +196,9 @@ tested.
 Repository layout: `rtl/` (the design, one module per file), `model/` (the
 reference model), `tb/` (the testbench and the SRAM model), `constraints/`
 and `flow/` (constraints by mode, the flow settings and its Tcl hooks),
-`scripts/` (the project's own checks), `signoff/` (the sign-off
-configuration and open items), `doc/` (the specification, the interface,
+`eco/` (the patches of a functional ECO), `scripts/` (the project's own
+checks and the ECO's tools), `signoff/` (the sign-off configurations and
+open items), `doc/` (the specification, the interface,
 the review table, verification and integration notes) and `runs/` (the run table and records).
 
 ## Tools
@@ -151,13 +213,18 @@ The test command, which CI runs, is
 
     make ci
 
-It runs `signoff run signoff/ec_thp.toml --only lock,design,bench,coverage,mutants`,
-the unit benches (`make check-unit`), the flow through global placement with its checks, `signoff run --early`
-on the placed database, and the floorplan check. `make signoff` builds the
-whole flow to GDS with the routed ECO, runs the project's own checks (clock
-insertion and skew, signal layers, SLVT share, scan shift and the
-four-state reset simulation and the unit benches), writes and checks the views and runs
-`signoff run signoff/ec_thp.toml`. It takes about two hours on 8 threads
-and runs outside CI. `make measure` then groups the power and the hold
+It runs `signoff run --only lock,design,bench,coverage,mutants` of
+signoff/ec_thp.toml and, on the patched sources, of
+signoff/ec_thp_clip.toml, side by side; the unit benches on both
+(`make check-unit eco-check-unit`); the flow through global placement with
+its checks, `signoff run --early` on the placed database, and the floorplan
+check. `make signoff` builds the whole flow to GDS with the routed ECO,
+runs the project's own checks (clock insertion and skew, signal layers,
+SLVT share, hold buffers, scan shift, the four-state reset simulation and
+the unit benches), writes and checks the views, then runs the clip ECO on
+that layout with the same checks and the patch check (`make eco-flow
+eco-check-final eco-views eco-check-views`), and signs off both
+configurations. It took 2 h 45 min on 8 threads in the release run and
+runs outside CI. `make measure` then groups the power and the hold
 buffers of the layout and compares the flow's hold figures with sign-off's. doc/verification.rst lists the bench runs
 and the limits of the checks.
