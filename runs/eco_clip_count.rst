@@ -38,7 +38,10 @@ sign-off) and ended with:
 layout once its views were checked, ended in
 ``SIGNOFF PASS ec_thp_clip: 32 passed``. The ``record`` check of both runs
 compared the figures with the rows that ``--record`` wrote on the
-rehearsal layout (18 of 18 within 2%).
+rehearsal layout (18 of 18 within 2%). ``signoff run
+signoff/ec_thp_clip.toml --record`` on the release layout afterwards
+(SIGNOFF PASS, 31 checks) wrote a runs/signoff.csv identical to the
+committed one.
 
 The 1.1 block rebuilds exactly. ``6_final.def`` of the 1.1 release build,
 of the rehearsal's rebuild and of the release run's rebuild have the same
