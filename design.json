@@ -5,6 +5,7 @@
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",
     "rtl/clock_gate.sv",
+    "rtl/id_tie.sv",
     "rtl/csa_3to2.sv",
     "rtl/prefix_adder.sv",
     "rtl/booth_product.sv",

@@ -6,10 +6,12 @@ their echo from the receive samples. This page gives everything that can be
 seen at its ports and registers, in enough detail to verify the block from
 it. The reasons behind the numbers are in the ec_thp plan.
 
-The page covers revisions 1.1 and 1.2. Revision 1.2 adds a receive clip
-counter, its clear bit and a new ID. Every other port, register and output
-behaves in 1.2 as in 1.1, cycle for cycle. What 1.2 adds is marked "1.2" in
-the tables and given in full under Revision 1.2.
+The page covers revisions 1.1, 1.2 and 1.3. Revision 1.2 adds a receive
+clip counter, its clear bit and a new ID. Revision 1.3 is revision 1.2 with
+another ID, whose low byte is built from tie cells. Every other port,
+register and output behaves in 1.2 and 1.3 as in 1.1, cycle for cycle. What
+1.2 adds is marked "1.2" in the tables, holds in 1.3 too, and is given in
+full under Revision 1.2. The 1.3 ID is under Revision 1.3.
 
 Ports
 -----
@@ -178,8 +180,8 @@ register is 32 bits wide. Unused bits read 0.
 address    name       type reset        fields
 ========== ========== ==== ============ =====================================
 0x000      ID         RO   see fields   block identifier and version,
-                                        0x4543_0100 in 1.1 and 0x4543_0102
-                                        in 1.2
+                                        0x4543_0100 in 1.1, 0x4543_0102 in
+                                        1.2 and 0x4543_0103 in 1.3
 0x004      CTRL       RW   0            [0] TAP_ADAPT, [1] BW_ADAPT,
                                         [8] TAP_CLEAR (write 1, reads 0),
                                         [9] BW_CLEAR (write 1, reads 0),
@@ -232,8 +234,8 @@ handshake and has wait states, at most 12 hclk cycles in all. It returns
 the accumulator as it stood in one clk cycle between its address phase and
 its response. When the clk domain is not ready, or stops being ready while
 the read waits, the read returns 0. Reads that meet ``rst_n`` are under
-Resets. In 1.2 a read of CLIP_COUNT takes the same path and follows every
-rule of this paragraph and of Resets for a read of TAPk or BW.
+Resets. From 1.2 on, a read of CLIP_COUNT takes the same path and follows
+every rule of this paragraph and of Resets for a read of TAPk or BW.
 
 Configuration transfer
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -327,14 +329,17 @@ hresetn
 ``hresetn`` resets the hclk domain alone: every register returns to its
 reset value, and a transfer in the first hclk cycle after ``hresetn`` rises
 is accepted. Its minimum length is 4 hclk cycles. While it is low the slave
-accepts nothing and drives ``hreadyout`` high with OKAY. The clk domain
-keeps running on its present configuration until, after ``hresetn`` rises,
-a transfer started by the hclk domain itself brings it the reset values.
-That transfer lands within 12 hclk cycles of ``hresetn`` rising, and traffic
-goes on through it: from the next cycle the precoder tap is 0, the delays
-are at their reset values and adaptation is frozen. The accumulators keep
-their values. A transfer in flight when ``hresetn`` falls is completed with
-the data it started with, because the copy it carries is never reset.
+accepts nothing and drives ``hreadyout`` high with OKAY. A read still in
+its data phase at the hclk edge that takes ``hresetn`` ends in the cycle
+after that edge and returns 0, even when its answer was due at that edge.
+The clk domain keeps running on its present configuration until, after
+``hresetn`` rises, a transfer started by the hclk domain itself brings it
+the reset values. That transfer lands within 12 hclk cycles of ``hresetn``
+rising, and traffic goes on through it: from the next cycle the precoder
+tap is 0, the delays are at their reset values and adaptation is frozen.
+The accumulators keep their values. A transfer in flight when ``hresetn``
+falls is completed with the data it started with, because the copy it
+carries is never reset.
 
 Revision 1.2
 ------------
@@ -393,6 +398,19 @@ and returns the count as it stood in one clk cycle between its address
 phase and its response. It returns 0 when the clk domain is not ready or
 stops being ready while the read waits, and a read that meets ``rst_n``
 follows the rule for TAPk and BW reads under Resets.
+
+Revision 1.3
+------------
+
+Revision 1.3 is revision 1.2 with the ID 0x4543_0103. ID[31:8] keeps its
+value, and ID[7:0] gives the revision, 0x03 for 1.3 (1.1 read 0x00 there
+and 1.2 read 0x02).
+
+Each of bits 7 to 0 is driven by its own pair of tie cells, one tie-high
+and one tie-low, and the bit is connected to the cell its value names. A
+later release can change a bit by a metal-only change that moves the bit's
+connection to the other cell of its pair. For example, moving bit 2 to its
+tie-high cell and bits 1 and 0 to their tie-low cells turns 0x03 into 0x04.
 
 Requests that meet
 ------------------

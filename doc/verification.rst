@@ -76,12 +76,16 @@ run                                          what it covers
                                              3.75 ns after their address phase, each answered
                                              0, and a live read after each reset; the seed
                                              moves the phases, and seed 4 drifts hclk to
-                                             4.988 ns
+                                             4.988 ns; from 1.3 also the clip counter,
+                                             ``hresetn`` over TAPk, BW and CLIP_COUNT
+                                             reads, and CLIP_CLEAR across ``rst_n``
 ``+test=precoder``                           every tap, previous output and symbol (16 x 256 x
                                              4), against a function written from the
                                              requirement's sentence
 ``+test=extremes``                           the ends of every input and register range,
-                                             saturated taps and baseline wander
+                                             saturated taps and baseline wander; the clip
+                                             counter from 1.2, and from 1.3 a CLIP_CLEAR
+                                             that lands as the count reaches 65,535
 ============================================ ==================================================
 
 Results of ``signoff run signoff/ec_thp.toml --only design,bench,coverage,mutants``
@@ -161,7 +165,8 @@ script                           checks
 scripts/sim_4state.sh            four-state power-up simulation in Icarus: no
                                  output is X or Z once the resets have reached
                                  it (clk ports from the third clk edge, hclk
-                                 ports from the first hclk edge)
+                                 ports from the first hclk edge), and from 1.3
+                                 ID, BW and CLIP_COUNT read back exactly
 scripts/unit_tests.sh            unit benches of echo_history, cfg_cdc and
                                  sram_2p_64x64 in Icarus, one for each
                                  mutant that survives the port-level bench
@@ -209,12 +214,13 @@ Revision 1.2
 ------------
 
 Revision 1.2 adds the receive clip counter (the ec_thp interface,
-Revision 1.2). Its RTL, model and testbench changes are patches on the
-release 1.1 sources, and ``scripts/eco_sources.sh eco/clip_count
-build/eco_clip/src`` applies them to a copy, which
-``signoff/ec_thp_clip.toml`` checks. The bench keeps its twelve runs and
-every 1.1 check. The new checks sit at the end of the extremes run, after
-its 1.1 steps, which therefore run as before.
+Revision 1.2). In release 1.2 its RTL, model and testbench changes were
+patches on the release 1.1 sources, and ``scripts/eco_sources.sh
+eco/clip_count build/eco_clip/src`` applied them to a copy, which the ECO's
+own sign-off configuration checked. Release 1.3 carries them in the sources
+(see Revision 1.3). The bench keeps its twelve runs and every 1.1 check.
+The new checks sit at the end of the extremes run, after its 1.1 steps,
+which therefore run as before.
 
 The model counts clipped samples from its own differences a - E - bw, in
 the cycle in which each pair is on the FFE port, and restarts the count
@@ -280,10 +286,10 @@ four of 1.1 above. The base still passes its own bench run, 16 of 16.
 Faults
 ~~~~~~
 
-Three patches in tests/cases plant a counter bug in the patched copy.
-Applied to a copy of build/eco_clip/src and run through ``signoff run
---only bench`` with a configuration pointing there, each fails the
-extremes run and passes the other eleven (15 of 16 items):
+Three patches in tests/cases plant a counter bug. In 1.2 they named the
+patched copy. Applied to a copy of build/eco_clip/src and run through
+``signoff run --only bench`` with a configuration pointing there, each
+failed the extremes run and passed the other eleven (15 of 16 items):
 
 ======================= =============================== ===============================================================
 patch                   bug                             what the extremes run prints
@@ -297,9 +303,9 @@ clip_no_stop.patch      the count wraps past 65,535     ``CLIP_COUNT read 1882 d
                                                         65535..65535``, and 2 errors in all
 ======================= =============================== ===============================================================
 
-Each patch is also a ``[[fault]]`` of signoff/ec_thp_clip.toml, applied
-from the project root (the patches name build/eco_clip/src), beside the
-fault of the patch check (``tests/cases/eco_patch_swapped_input.sed``,
+Each patch was also a ``[[fault]]`` of the ECO's sign-off configuration,
+applied from the project root (the patches then named build/eco_clip/src),
+beside the fault of the patch check (``tests/cases/eco_patch_swapped_input.sed``,
 which gives one count bit ``scan_en`` for its adder output in the final
 netlist, and which ``make eco-check-patch`` must report). Sign-off's faults
 check on the rehearsal ECO layout caught all four.
@@ -314,22 +320,215 @@ landing.
 
 ``scripts/unit_tests.sh`` and ``scripts/sim_4state.sh`` take the root of the
 sources under test from ``SRC`` (the project root by default), so
-``SRC=build/eco_clip/src`` runs them on the patched copy with the
-project's own benches. Both pass on the copy and on the base, and each unit
-case in tests/cases still fails its bench on the copy. The unit benches
-leave the new ``cfg_cdc`` ports unconnected, which Icarus accepts on both.
+``SRC=build/eco_clip/src`` ran them on the patched copy with the project's
+own benches. Both passed on the copy and on the base, and each unit case
+in tests/cases still failed its bench on the copy. The unit benches left
+the new ``cfg_cdc`` ports unconnected, which Icarus accepts.
 
 What the checks leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Only the extremes run, at seed 1 and hclk 5.0 ns, drives clipping. The
-other runs read CLIP_COUNT only as 0, because channel traffic never clips,
-and the ``rst_n`` checks are one fall at one random phase, not a sweep. A
-clear that lands in the cycle the count reaches 65,535 is not driven, nor
+Only the extremes run, at seed 1 and hclk 5.0 ns, read CLIP_COUNT. The
+resets runs clip too (28,164 to 32,166 clipped samples in their 1.2 steps,
+by the model's count), but no other run read the count, and the ``rst_n``
+checks of the counter are one fall at one random phase, not a sweep. A
+clear that lands in the cycle the count reaches 65,535 was not driven, nor
 ``hresetn`` falling while a CLIP_COUNT read waits, nor a CLIP_CLEAR carried
 by the first transfer after ``rst_n``. The clear in traffic relies on the
 interface's timing of TAP_CLEAR in traffic, which 1.1 checked only with
 traffic paused, so a fault in both would show as a failed landing search,
-not as a wrong count. ``config_hold`` does not watch ``hold_clip_clear``,
-which loads with ``hold``, and the four-state bench never reads
-CLIP_COUNT.
+not as a wrong count. ``config_hold`` did not watch ``hold_clip_clear``,
+which loads with ``hold``, and the four-state bench never read
+CLIP_COUNT. Revision 1.3 adds a check for each of these except the
+``rst_n`` sweep and the shared timing of the two clears.
+
+Revision 1.3
+------------
+
+Release 1.3 is a new base layout whose RTL carries the clip counter, so
+rtl/, model/ and tb/ now hold what the 1.2 patches added, and
+signoff/ec_thp.toml checks them directly. The ID is 0x4543_0103, with its
+low byte built from tie cells (the ec_thp interface, Revision 1.3). The
+model's register file returns the new ID, which every ID read of every run
+compares. The bench keeps its twelve runs and every check of the patched
+1.2 bench. The new cases sit at the end of the extremes run and of the
+three resets runs, after their 1.2 steps, which therefore run as before.
+Sign-off allows no more than twelve runs, so the clipping at other seeds
+went into the resets runs rather than into a run of its own.
+
+Every new read is exact. Traffic is paused and errors are off while they
+are made, so the taps, BW and the count stand still, and the landings in
+between change nothing that a pair in flight uses. Each resets run makes
+27 CLIP_COUNT reads, all of them exact.
+
+=========================== ====================== ========================================================
+case                        runs                   what it checks
+=========================== ====================== ========================================================
+clipping at other seeds     resets (seeds 1, 2 and taps at 511 and BW at 254 over a history of +96, then
+                            4, hclk 4.988 ns at    600 cycles in which every sample clips, half of them
+                            seed 4)                with the 225-in-256 strobe; exact reads after a clear,
+                                                   after the traffic and after a CTRL landing without the
+                                                   clear
+``hresetn`` over reads      resets (seeds 1, 2 and a TAPk (k drawn by the seed), a BW and a CLIP_COUNT
+                            4)                     read, each with ``hresetn`` falling at its minimum
+                                                   length of 4 hclk cycles in each hclk cycle of the read
+                                                   in turn, from its address phase to the one after its
+                                                   answer. A read answered before the edge that takes
+                                                   ``hresetn`` must return the exact value, and any other
+                                                   must end with 0 in the cycle after that edge. In the
+                                                   first hclk cycle after ``hresetn`` the next live
+                                                   register (BW after TAPk, CLIP_COUNT after BW, TAPk after
+                                                   CLIP_COUNT), THP_TAP and ID are read back to back, and
+                                                   after the transfer that ``hresetn`` starts, every
+                                                   register and both live registers. THP_TAP is written
+                                                   before each fall, so that its reset shows.
+CLIP_CLEAR after ``rst_n``  resets (seeds 1, 2 and CTRL = 0x401 written in the middle of an ``rst_n`` of 10
+                            4)                     hclk cycles, so that the transfer which the register
+                                                   file starts after it carries the clear. The taps then go
+                                                   back to 511 and the samples clip. An exact read (588 at
+                                                   every seed) is followed by a CTRL landing without the
+                                                   clear, after which the count must read the same.
+CLIP_CLEAR at the stop      extremes               a CLIP_CLEAR that lands in the cycle in which the count
+                                                   reaches 65,535, as below
+=========================== ====================== ========================================================
+
+A landing can't be seen at the ports, so the extremes run first measures
+one. A TAP_CLEAR written in clipped traffic lands where the cleared taps
+reach the FFE port, and the landing search finds that cycle. A CTRL write
+from an idle handshake is in force 14 clk cycles after the hclk edge that
+starts its address phase. The delay is the same for every such write while hclk is a
+whole number of clk periods, which is why this case runs at 5.0 ns. The
+run then takes the count to exactly 65,534 (a clear, then 32,767 pairs
+that clip in both lanes, counted out by the bench) and pauses. One more
+such pair is accepted so that it is on the FFE port in the landing cycle
+of a write of CLIP_CLEAR with TAP_CLEAR. The search places that landing
+from the cleared taps, and the model counts the clears that land in the
+cycle in which the count reaches the stop. The run fails unless there is
+exactly one. The exact read afterwards must hold the 2 samples of the
+landing cycle and those after it (20 in all), not 65,535. Note that E[j]
+takes its taps from six PCS pairs earlier, so after the taps change with
+traffic paused, a few pairs must go before the count can be planned.
+
+Results
+~~~~~~~
+
+``signoff run signoff/ec_thp.toml --only design,bench,coverage,mutants -j 7``
+on the working tree after commit ed5ff17, with the 1.3 sources in place:
+
+========== ======================================================================
+check      result
+========== ======================================================================
+design     14 of 14 items
+bench      16 of 16 items, 3.6 s of simulation CPU time in all (5.5 s for the
+           patched 1.2 copy in its own run)
+coverage   100% of lines (482 of 482), 98.98% of branches (195 of 197, the same
+           two as 1.1)
+mutants    29 of 30 over all modules and 17 of 20 in control logic, one more
+           proved equivalent (``adc_valid`` stuck at 1 in the enable of the ADC
+           port register); the survivors are the four of 1.1 above (25, 94, 104
+           and 108 of the draw)
+========== ======================================================================
+
+======================================== ======== =========
+run                                      CPU time simulated
+======================================== ======== =========
+``+test=workload``                       0.03 s   7 us
+``+test=gaps``                           0.03 s   9 us
+``+test=adapt0``                         0.04 s   14 us
+``+test=adapt16``                        0.04 s   14 us
+``+test=ahb``                            0.25 s   15 us
+``+test=resets``                         0.36 s   58 us
+``+test=precoder``                       1.29 s   421 us
+``+test=extremes``                       0.44 s   112 us
+``+test=resets +seed=2``                 0.36 s   58 us
+``+test=ahb +seed=3``                    0.24 s   15 us
+``+test=ahb +seed=4 +hclk_ns=5.012``     0.20 s   15 us
+``+test=resets +seed=4 +hclk_ns=4.988``  0.37 s   57 us
+======================================== ======== =========
+
+The draw holds one mutant of the counter, the register file's CLIP_CLEAR
+stuck at 0, which a resets run now catches. No new mutant survives.
+
+Faults
+~~~~~~
+
+The three 1.2 patches now name rtl/cancel_out.sv and apply with ``patch
+-p1`` from the project root. Three new patches plant bugs that only the new
+cases reach. Each patch was applied to a copy of rtl/, built with the bench
+and run through all twelve runs. Each of the three new ones passes the
+patched 1.2 bench in the extremes run and the three resets runs.
+
+================================= ================================ ============== ====================================================
+patch                             bug                              runs that fail first message
+================================= ================================ ============== ====================================================
+clip_no_enable.patch              clipped flags taken in every     extremes,      ``CLIP_COUNT read 15881 during cycles 13069..13093,
+                                  cycle, ``ffe_valid`` or not      resets (3)     model held 6474..6474`` in extremes, and 27 errors
+                                                                                  in each resets run
+clip_no_clear.patch               CLIP_CLEAR never clears          extremes,      ``CLIP_COUNT read 6522 during cycles 14353..14377,
+                                                                   resets (3)     model held 0..0`` in extremes, and 26 errors in each
+                                                                                  resets run
+clip_no_stop.patch                the count wraps past 65,535      extremes       ``CLIP_COUNT read 1882 during cycles 53213..53237,
+                                                                                  model held 65535..65535``
+clip_stop_over_clear.patch        the stop wins over a clear that  extremes       ``CLIP_COUNT read 65535 during cycles 89649..89673,
+                                  lands in the same cycle                         model held 20..20``
+clip_clear_kept_after_reset.patch CLIP_CLEAR stays pending through resets (3)     ``CLIP_COUNT read 0 during cycles 45451..45475,
+                                  the transfer started after                      model held 588..588`` at seed 1
+                                  ``rst_n``
+hresetn_read_answered.patch       a read whose answer is due at    resets (3)     ``HRESETN: read of 130 answered 0007ffff in the
+                                  the edge that takes ``hresetn``                 cycle after hresetn was taken, not 0`` at seed 1,
+                                  is still answered                               once for each register, each beside the bus
+                                                                                  checker's ``hrdata ... outside the last cycle of a
+                                                                                  read``
+================================= ================================ ============== ====================================================
+
+``config_hold`` now drives ``clip_clear_hclk`` as the register file does
+(set by half of the writes, taken by each transfer start, cleared by
+``hresetn``). It fails when ``hold_clip_clear`` changes at an hclk edge
+while a transfer is in flight, when ``clip_clear`` in a landing cycle
+differs from what the start took, and when it is high in any other cycle.
+tests/cases/unit_config_hold_clip.patch lets ``hold_clip_clear`` load on
+every hclk edge, and that bench alone then fails::
+
+    FAIL unit config_hold: hold_clip_clear changed at 115 of 655 and 111 of 733 hclk edges in flight (clk 1.25 and 6.25 ns)
+    FAIL unit config_hold: clip_clear wrong in 0 and 45 clk cycles, 87 and 66 of 131 and 80 landings with a clear (clk 1.25 and 6.25 ns)
+
+As for ``hold``, only the internal check catches it at the specified
+periods. The four 1.1 unit cases still fail their own bench and no other.
+The ``config_hold`` case now reports ``hold changed at 206 of 655 and 268
+of 733``, because the bench draws more random numbers.
+
+The four-state bench reads ID, BW and CLIP_COUNT after the idle period,
+with the clk domain ready, so the two live reads take the readback
+handshake (5 wait states). Each must be defined and exact (0x4543_0103, 0
+and 0), and hrdata must be 0 in every wait state. The ID read goes through
+the RTL's ``id_tie`` modules. tests/cases/4state_no_clip_count_reset.patch
+takes the count's reset away, and the bench fails on the read
+(``CLIP_COUNT is 0000xxxx (X or Z) read back``). The 1.1 case still fails,
+with 529 samples.
+
+signoff/ec_thp.toml plants the three clip_no patches as faults of the
+bench. The other five patches are not faults of it yet, so sign-off's
+faults check doesn't plant them, and each was run by hand only.
+
+What the checks leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clear at the stop needs the landing delay measured in the same run, so
+it runs only in the extremes run at hclk 5.0 ns. It drives a count that
+goes from 65,534 to the stop with two clipped samples, not one that lands
+on 65,535 exactly from 65,533, since every pair clips in both lanes.
+
+``hresetn`` over reads runs at its minimum length only. The readback's
+guard against the answer of a request that outlives a cut read
+(``rb_live`` in ``cfg_cdc``) is never needed there, because at 4 hclk
+cycles that answer has come and gone before the first read after
+``hresetn`` asks. A copy whose ``rb_done`` leaves the guard out
+passed all twelve runs, so a fault in it goes unseen.
+
+The clipping in the 1.2 steps of the resets runs is still not read as a
+count, since the new reads start after a clear. The ``rst_n`` case writes
+CLIP_CLEAR while ``rst_n`` is low. A clear written just before ``rst_n``
+falls, whose transfer is lost in the reset, is not driven.
+
+Gate-level simulation and sign-off's faults check were not run for this
+change.

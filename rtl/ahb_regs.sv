@@ -24,6 +24,7 @@ module ahb_regs
 
   // configuration transfer
   output cfg_t        cfg_hclk,
+  output logic        clip_clear_hclk,
   output logic        cfg_start,
   input  logic        cfg_busy,
   input  logic        clk_ready_hclk,
@@ -61,8 +62,11 @@ module ahb_regs
   logic [WINDOWS-1:0][10:0] win_delay;
   logic tap_clear;
   logic bw_clear;
+  logic clip_clear;
   logic pending;
   logic cfg_busy_status;
+
+  logic [7:0] id_low;
 
   // bus state
   read_state_t read_state;
@@ -90,6 +94,20 @@ module ahb_regs
     endcase
   end
 
+  // The ID's low byte comes from a pair of tie cells a bit, so that a metal
+  // change can move a bit from one tie to the other.
+  for (genvar index = 0; index < 8; index++) begin : g_id
+    logic high;
+    logic low;
+
+    id_tie u_id_tie (
+      .high(high),
+      .low(low)
+    );
+
+    assign id_low[index] = ID_VALUE[index] ? high : low;
+  end
+
   // register image, words 0x000 to 0x03C
   logic [31:0] image [16];
 
@@ -97,7 +115,7 @@ module ahb_regs
     for (int i = 0; i < 16; i++) begin
       image[i] = '0;
     end
-    image[0] = ID_VALUE;
+    image[0] = {ID_VALUE[31:8], id_low};
     image[1][0] = tap_adapt;
     image[1][1] = bw_adapt;
     image[2][0] = clk_ready_hclk;
@@ -120,7 +138,7 @@ module ahb_regs
 
   assign read_word = (read_state == READ_RETRY) ? access_word : haddr[11:2];
   assign read_low = read_word[9:4] == '0;
-  assign read_tap = (read_word[9:6] == WORD_TAP0[9:6]) && (read_word[5:0] <= 6'(BW_INDEX));
+  assign read_tap = (read_word[9:6] == WORD_TAP0[9:6]) && (read_word[5:0] <= 6'(CLIP_INDEX));
   assign read_value = read_low ? image[read_word[3:0]] : '0;
 
   // write merge and clamping
@@ -219,6 +237,23 @@ module ahb_regs
   assign cfg_start = pending | ~clk_ready_hclk;
   assign transfer_started = cfg_start & ~cfg_busy;
   assign cfg_busy_status = cfg_start | cfg_busy | reg_write;
+
+  // CLIP_CLEAR (revision 1.2) is carried beside the configuration copy, as
+  // TAP_CLEAR is, and kept out of cfg_t so that no field moves.
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      clip_clear <= 1'b0;
+    end else begin
+      if (transfer_started) begin
+        clip_clear <= 1'b0;
+      end
+      if (reg_write && access_word[3:0] == WORD_CTRL[3:0] && merged[10]) begin
+        clip_clear <= 1'b1;
+      end
+    end
+  end
+
+  assign clip_clear_hclk = clip_clear;
 
   always_ff @(posedge hclk) begin
     if (!hresetn) begin

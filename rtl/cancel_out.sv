@@ -12,7 +12,11 @@ module cancel_out (
   input  logic [9:0]      bw,
 
   output logic [21:0]     ffe_sample,
-  output logic            ffe_valid
+  output logic            ffe_valid,
+
+  // clip counter (revision 1.2)
+  input  logic            clip_clear,
+  output logic [15:0]     clip_count
 );
 
   // ADC port register
@@ -42,11 +46,13 @@ module cancel_out (
 
   // saturate to [-1024, 1023]
   logic [1:0][10:0] saturated;
+  logic [1:0]       clipped;
 
   for (genvar index = 0; index < 2; index++) begin : g_saturate
     logic [7:0] top;
 
     assign top = difference_held[index][17:10];
+    assign clipped[index] = !(top == 8'h00 || top == 8'hFF);
 
     always_comb begin
       if (top == 8'h00 || top == 8'hFF) begin
@@ -71,6 +77,25 @@ module cancel_out (
       if (difference_valid) begin
         ffe_sample <= {saturated[1], saturated[0]};
       end
+    end
+  end
+
+  // clip counter: each lane's sample that leaves on ffe_* clipped adds one,
+  // in the cycle in which it is on the port; a clear restarts the count from
+  // that cycle's clipped samples, and the count stops at 65,535
+  logic [1:0]  clipped_held;
+  logic [16:0] clip_sum;
+
+  assign clip_sum = (clip_clear ? 17'd0 : {1'b0, clip_count})
+      + 17'(clipped_held[0]) + 17'(clipped_held[1]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clipped_held <= '0;
+      clip_count <= '0;
+    end else begin
+      clipped_held <= difference_valid ? clipped : 2'b00;
+      clip_count <= clip_sum[16] ? 16'hFFFF : clip_sum[15:0];
     end
   end
 

@@ -14,6 +14,7 @@ module cfg_cdc
 
   // hclk side
   input  cfg_t        cfg_hclk,
+  input  logic        clip_clear_hclk,
   input  logic        cfg_start,
   output logic        cfg_busy,
   output logic        clk_ready_hclk,
@@ -24,6 +25,7 @@ module cfg_cdc
 
   // clk side
   output cfg_t        cfg,
+  output logic        clip_clear,
   output logic        ready,
   output logic [5:0]  rb_index,
   input  logic [19:0] rb_data
@@ -34,6 +36,7 @@ module cfg_cdc
 
   // handshake signals
   cfg_t hold;
+  logic hold_clip_clear;
   logic cfg_req;
   logic cfg_ack_hclk;
   logic cfg_load;
@@ -65,6 +68,12 @@ module cfg_cdc
   always_ff @(posedge hclk) begin
     if (cfg_load) begin
       hold <= cfg_hclk;
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (cfg_load) begin
+      hold_clip_clear <= clip_clear_hclk;
     end
   end
 
@@ -113,6 +122,9 @@ module cfg_cdc
       cfg.bw_clear <= 1'b0;
     end
   end
+
+  // CLIP_CLEAR acts in the cycle in which the transfer lands
+  assign clip_clear = cfg_capture & hold_clip_clear;
 
   sync_2ff #(.USE_RESET(1'b0)) u_ready_sync (
     .clk(hclk),

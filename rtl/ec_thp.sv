@@ -44,6 +44,9 @@ module ec_thp (
   // reset, register file and configuration crossing
   logic       clk_rst_n;
   cfg_t       cfg_hclk;
+  logic       clip_clear_hclk;
+  logic       clip_clear;
+  logic [15:0] clip_count;
   logic       cfg_start;
   logic       cfg_busy;
   logic       clk_ready_hclk;
@@ -78,6 +81,7 @@ module ec_thp (
     .hreadyout(hreadyout),
     .hresp(hresp),
     .cfg_hclk(cfg_hclk),
+    .clip_clear_hclk(clip_clear_hclk),
     .cfg_start(cfg_start),
     .cfg_busy(cfg_busy),
     .clk_ready_hclk(clk_ready_hclk),
@@ -94,6 +98,7 @@ module ec_thp (
     .clk_rst_n(clk_rst_n),
     .scan_en(scan_en),
     .cfg_hclk(cfg_hclk),
+    .clip_clear_hclk(clip_clear_hclk),
     .cfg_start(cfg_start),
     .cfg_busy(cfg_busy),
     .clk_ready_hclk(clk_ready_hclk),
@@ -102,6 +107,7 @@ module ec_thp (
     .rb_done(rb_done),
     .rb_data_hclk(rb_data_hclk),
     .cfg(cfg),
+    .clip_clear(clip_clear),
     .ready(ready),
     .rb_index(rb_index),
     .rb_data(rb_data)
@@ -331,7 +337,9 @@ module ec_thp (
     .estimate(estimate),
     .bw(bw),
     .ffe_sample(ffe_sample),
-    .ffe_valid(ffe_valid)
+    .ffe_valid(ffe_valid),
+    .clip_clear(clip_clear),
+    .clip_count(clip_count)
   );
 
   // accumulator readback
@@ -344,6 +352,9 @@ module ec_thp (
       if (rb_index == 6'(tap)) begin
         rb_data = accumulators[tap];
       end
+    end
+    if (rb_index == 6'(CLIP_INDEX)) begin
+      rb_data = {4'b0000, clip_count};
     end
   end
 

@@ -29,7 +29,7 @@ package ec_thp_pkg;
   } cfg_t;
 
   // register file
-  localparam logic [31:0] ID_VALUE = 32'h4543_0100;
+  localparam logic [31:0] ID_VALUE = 32'h4543_0103;
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_CTRL = 12'h004;
   localparam logic [11:0] ADDR_STATUS = 12'h008;
@@ -39,10 +39,12 @@ package ec_thp_pkg;
   localparam logic [11:0] ADDR_STEP = 12'h01C;
   localparam logic [11:0] ADDR_WIN_DELAY0 = 12'h020;
   localparam logic [11:0] ADDR_TAP0 = 12'h100;
-  localparam logic [11:0] ADDR_BW = 12'h1A0;
 
   // readback index of the baseline-wander accumulator
   localparam int BW_INDEX = TAPS;
+
+  // readback index of the clip counter (CLIP_COUNT)
+  localparam int CLIP_INDEX = TAPS + 1;
 
   // register file reset values, as the clk domain takes them
   localparam cfg_t CFG_RESET = {

@@ -1,6 +1,7 @@
 `timescale 1ns/1ps
 
-// cfg_cdc configuration transfer: the holding copy stays put while one is in flight
+// cfg_cdc configuration transfer: the holding copy and its CLIP_CLEAR bit stay put
+// while one is in flight
 module config_hold_tb;
   import ec_thp_pkg::*;
 
@@ -28,12 +29,14 @@ module config_hold_tb;
   logic        clk_rst_n = 1'b0;
   logic        hresetn = 1'b0;
   cfg_t        cfg_hclk;
+  logic        clip_clear_hclk;
   logic        cfg_start;
   logic        cfg_busy;
   logic        clk_ready_hclk;
   logic        rb_done;
   logic [19:0] rb_data_hclk;
   cfg_t        cfg;
+  logic        clip_clear;
   logic        ready;
   logic [5:0]  rb_index;
 
@@ -44,6 +47,7 @@ module config_hold_tb;
     .clk_rst_n(clk_rst_n),
     .scan_en(1'b0),
     .cfg_hclk(cfg_hclk),
+    .clip_clear_hclk(clip_clear_hclk),
     .cfg_start(cfg_start),
     .cfg_busy(cfg_busy),
     .clk_ready_hclk(clk_ready_hclk),
@@ -52,6 +56,7 @@ module config_hold_tb;
     .rb_done(rb_done),
     .rb_data_hclk(rb_data_hclk),
     .cfg(cfg),
+    .clip_clear(clip_clear),
     .ready(ready),
     .rb_index(rb_index),
     .rb_data(20'd0)
@@ -59,7 +64,8 @@ module config_hold_tb;
 
   // register file side
   // Writes land on a third of the hclk edges, in flight or not, and each
-  // leaves a transfer pending, as the register file's writes do.
+  // leaves a transfer pending, as the register file's writes do. Half of
+  // them set CLIP_CLEAR, which the next transfer start takes.
   function automatic cfg_t random_cfg();
     logic [95:0] bits;
 
@@ -76,13 +82,18 @@ module config_hold_tb;
     if (!hresetn) begin
       pending <= 1'b1;
       cfg_hclk <= random_cfg();
+      clip_clear_hclk <= 1'b0;
     end else begin
       if (cfg_start && !cfg_busy) begin
         pending <= 1'b0;
+        clip_clear_hclk <= 1'b0;
       end
       if (writing && $urandom % 3 == 0) begin
         pending <= 1'b1;
         cfg_hclk <= random_cfg();
+        if ($urandom % 2 == 0) begin
+          clip_clear_hclk <= 1'b1;
+        end
       end
     end
   end
@@ -90,22 +101,27 @@ module config_hold_tb;
   // hclk side: transfer starts and the holding copy
   bit   checking = 0;
   cfg_t started_copy;
+  logic started_clip_clear;
   int   transfers [2];
   int   busy_edges [2];
   int   changes_in_flight [2];
   int   hold_changes [2];
+  int   clip_hold_changes [2];
 
   always @(posedge hclk) begin
     if (checking) begin
       logic busy_before;
       cfg_t hold_before;
       cfg_t input_before;
+      logic clip_hold_before;
 
       busy_before = cfg_busy;
       hold_before = dut.hold;
       input_before = cfg_hclk;
+      clip_hold_before = dut.hold_clip_clear;
       if (hresetn && cfg_start && !cfg_busy) begin
         started_copy = cfg_hclk;
+        started_clip_clear = clip_clear_hclk;
         transfers[phase]++;
       end
       #0.1;
@@ -118,15 +134,43 @@ module config_hold_tb;
             $display("%t: hold changed in a transfer, %h to %h", $realtime, hold_before, dut.hold);
           end
         end
+        if (dut.hold_clip_clear !== clip_hold_before) begin
+          clip_hold_changes[phase]++;
+          if (clip_hold_changes[0] + clip_hold_changes[1] <= REPORT_LIMIT) begin
+            $display("%t: hold_clip_clear changed in a transfer, %b to %b", $realtime, clip_hold_before,
+                     dut.hold_clip_clear);
+          end
+        end
       end
     end
   end
 
-  // clk side: each landing takes the copy made at its start
+  // clk side: each landing takes the copy made at its start, and CLIP_CLEAR
+  // is high in the landing cycle alone, when the start took it
   int landings [2];
   int wrong_landings [2];
+  int clip_landings [2];
+  int wrong_clip_clears [2];
 
   always @(posedge clk) begin
+    if (checking) begin
+      if (dut.cfg_capture === 1'b1) begin
+        if (clip_clear !== started_clip_clear) begin
+          wrong_clip_clears[phase]++;
+          if (wrong_clip_clears[0] + wrong_clip_clears[1] <= REPORT_LIMIT) begin
+            $display("%t: clip_clear %b in a landing, %b taken at the start", $realtime, clip_clear,
+                     started_clip_clear);
+          end
+        end
+        clip_landings[phase] += int'(started_clip_clear === 1'b1);
+      end else if (clip_clear !== 1'b0) begin
+        wrong_clip_clears[phase]++;
+        if (wrong_clip_clears[0] + wrong_clip_clears[1] <= REPORT_LIMIT) begin
+          $display("%t: clip_clear %b outside a landing", $realtime, clip_clear);
+        end
+      end
+    end
+
     if (checking && dut.cfg_capture === 1'b1) begin
       landings[phase]++;
       #0.05;
@@ -186,6 +230,21 @@ module config_hold_tb;
     end else begin
       $display("FAIL unit config_hold: hold changed at %0d of %0d and %0d of %0d hclk edges in flight (clk 1.25 and 6.25 ns)",
                hold_changes[0], busy_edges[0], hold_changes[1], busy_edges[1]);
+    end
+    if (clip_hold_changes[0] + clip_hold_changes[1] == 0) begin
+      $display("PASS unit config_hold: hold_clip_clear kept through %0d and %0d hclk edges in flight (clk 1.25 and 6.25 ns)",
+               busy_edges[0], busy_edges[1]);
+    end else begin
+      $display("FAIL unit config_hold: hold_clip_clear changed at %0d of %0d and %0d of %0d hclk edges in flight (clk 1.25 and 6.25 ns)",
+               clip_hold_changes[0], busy_edges[0], clip_hold_changes[1], busy_edges[1]);
+    end
+    if (wrong_clip_clears[0] + wrong_clip_clears[1] == 0 && clip_landings[0] > 0 && clip_landings[1] > 0
+        && clip_landings[0] < landings[0] && clip_landings[1] < landings[1]) begin
+      $display("PASS unit config_hold: clip_clear in %0d and %0d landings, each taken at its start, and in no other cycle (clk 1.25 and 6.25 ns)",
+               clip_landings[0], clip_landings[1]);
+    end else begin
+      $display("FAIL unit config_hold: clip_clear wrong in %0d and %0d clk cycles, %0d and %0d of %0d and %0d landings with a clear (clk 1.25 and 6.25 ns)",
+               wrong_clip_clears[0], wrong_clip_clears[1], clip_landings[0], clip_landings[1], landings[0], landings[1]);
     end
     if (wrong_landings[0] + wrong_landings[1] == 0 && landings[0] == transfers[0] && landings[1] == transfers[1]
         && transfers[0] > 0 && transfers[1] > 0) begin
