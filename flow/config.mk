@@ -66,11 +66,13 @@ export SLEW_MARGIN = 15
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
-# scan
-# Flops become scan flops before the core is sized, and the chains are
-# stitched once global placement has placed them.
-export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
-export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+# scan and spares
+# Flops become scan flops before the core is sized, and the ID tie cells are
+# kept from the floorplan's tie repair. Once global placement has placed the
+# logic, the chains are stitched, the ID tie pairs are put side by side and
+# the spare cells go in.
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan_prepare.tcl
+export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/resize_prepare.tcl
 
 # clock tree
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L

@@ -1,5 +1,17 @@
 # Clock tree completion
 
+# spare flops
+# The tree builder stops on a dont_touch flop, so the spare flops are held
+# only once the tree is built, before any repair can size or move them.
+set spare_flops 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_*flop* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr spare_flops
+  }
+}
+utl::info FLW 242 "$spare_flops spare flops held"
+
 # SRAM clock gates on the register tree
 # Each gate's clock comes from the net that feeds the leaf buffer of the
 # register nearest to it, so the gate stands in for a leaf buffer and the

@@ -1,5 +1,14 @@
 # Clock tree preparation
 
+# ID tie pairs
+# Detailed placement has made each pair legal side by side, and no later
+# stage moves them.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match {*.u_id_tie.u_*} [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
 # The platform estimates clock wires at 51 ohm/um. The tree is routed on M5
 # and above, so it is built and timed with M5's values.
 set_wire_rc -clock -layer M5

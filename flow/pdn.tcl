@@ -3,7 +3,20 @@
 # supply nets
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+
+# global_connect passes over cells held with dont_touch (the ID's tie
+# cells), so they are released while it runs.
+set held {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend held $inst
+  }
+}
 global_connect
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid

@@ -584,7 +584,8 @@ class Patch:
         """Leaf clock net and scan chain place of every new flop."""
         flops_by_root = collections.defaultdict(list)
         for instance, (cell, pins) in self.layout.instances.items():
-            if cell.startswith("SDFH") and "CLK" in pins:
+            # spare flops stand outside the chains
+            if cell.startswith("SDFH") and "CLK" in pins and not instance.startswith("spare_"):
                 flops_by_root[self.hash_layout[pins["CLK"]]].append(instance)
         self.scan_before = {}
         si_net = {}

@@ -30,9 +30,12 @@ if [ $# -ge 2 ]; then
   cmp -s "$1" "$netlist" && fail "case $2 changed nothing"
   echo "scan: case $2 applied to the copy in $netlist"
 fi
-scan_flops=$(grep -cE '^\s*SDF[HL]x[0-9]_ASAP7_75t_(L|R|SL)\s' "$netlist")
+# Spare flops stand outside the chains, with their scan inputs tied.
+all_flops=$(grep -cE '^\s*SDF[HL]x[0-9]_ASAP7_75t_(L|R|SL)\s' "$netlist")
+spare_flops=$(grep -cE '^\s*SDF[HL]x[0-9]_ASAP7_75t_(L|R|SL)\s+spare_' "$netlist")
+scan_flops=$((all_flops - spare_flops))
 [ "$scan_flops" -gt 0 ] || fail "no SDFH or SDFL cells, the netlist has no scan"
-echo "scan: $scan_flops scan flops"
+echo "scan: $scan_flops scan flops, and $spare_flops spare flops outside the chains"
 
 # cell models from the slow Liberty of the three flavours
 libs=$(ls "$lib_dir"/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_{LVT,RVT,SLVT}_SS_* 2>/dev/null)

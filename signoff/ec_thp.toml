@@ -45,8 +45,8 @@ reason = "acknowledges and the ready flag from clk, each into a two-flop synchro
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_cfg_cdc.hold", "u_cfg_cdc.rb_index_held"]
-reason = "configuration copy and readback index, held on hclk from before the request rises until the acknowledge returns, and taken on clk when the synchronised request rises"
+from = ["u_cfg_cdc.hold", "u_cfg_cdc.hold_clip_clear", "u_cfg_cdc.rb_index_held"]
+reason = "configuration copy, the CLIP_CLEAR bit carried beside it, and readback index, held on hclk from before the request rises until the acknowledge returns, and taken on clk when the synchronised request rises"
 
 [[crossing]]
 scheme = "qualified"
@@ -71,10 +71,11 @@ what = "unread_input"
 names = ["htrans[0]"]
 reason = "a transfer is taken on htrans[1] alone, which tells NONSEQ and SEQ from IDLE and BUSY"
 
-# release 1.1 recovery targets, the release's own and not the specification's
+# release 1.3 targets, the release's own and not the specification's; the
+# cell area counts the spare cells
 [[goal]]
 figure = "cell_area_um2"
-max = 7300
+max = 7400
 
 [[goal]]
 figure = "power_mw"
@@ -83,6 +84,10 @@ max = 66.0
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.006
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0
 
 # hand-off views, committed from the signed-off layout
 [[rebuilt]]
@@ -206,6 +211,79 @@ needs = [
   "build/flow/results/asap7/ec_thp/base/6_final.gds",
   "build/flow/results/asap7/ec_thp/base/6_final.v",
 ]
+
+[[fault]]
+name = "chains_unbalanced"
+build = "tests/cases/chains_unbalanced.sh build/flow/results/asap7/ec_thp/base/6_final.v"
+command = "make check-chains"
+says = "FAIL chains: the longest clk chain is 40.00% over the mean"
+needs = ["build/flow/results/asap7/ec_thp/base/6_final.v"]
+
+[[fault]]
+name = "id_tie_swapped"
+build = "ODB=build/flow/results/asap7/ec_thp/base/6_final.odb openroad -exit -no_init -no_splash tests/cases/id_tie_swapped.tcl"
+command = "make check-id-ties"
+says = "FAIL id ties: bit 0 reads 0, the RTL gives 1"
+needs = ["build/flow/results/asap7/ec_thp/base/6_final.odb"]
+
+[[fault]]
+name = "spares_far_island"
+build = "ODB=build/flow/results/asap7/ec_thp/base/6_final.odb openroad -exit -no_init -no_splash tests/cases/spares_far_island.tcl"
+command = "make check-spares"
+says = "lie over 20 um from every spare cell"
+needs = [
+  "build/flow/results/asap7/ec_thp/base/3_4_spares.odb",
+  "build/flow/results/asap7/ec_thp/base/6_final.odb",
+]
+
+[[fault]]
+name = "id_tie_apart"
+build = "ODB=build/flow/results/asap7/ec_thp/base/6_final.odb openroad -exit -no_init -no_splash tests/cases/id_tie_apart.tcl"
+command = "make check-id-ties"
+says = "FAIL id ties: the tie cells of bit 7 are"
+needs = ["build/flow/results/asap7/ec_thp/base/6_final.odb"]
+
+[[fault]]
+name = "clip_no_enable"
+build = "patch -p1 --quiet -i tests/cases/clip_no_enable.patch"
+fails = "bench"
+
+[[fault]]
+name = "clip_no_clear"
+build = "patch -p1 --quiet -i tests/cases/clip_no_clear.patch"
+fails = "bench"
+
+[[fault]]
+name = "clip_no_stop"
+build = "patch -p1 --quiet -i tests/cases/clip_no_stop.patch"
+fails = "bench"
+
+[[fault]]
+name = "clip_stop_over_clear"
+build = "patch -p1 --quiet -i tests/cases/clip_stop_over_clear.patch"
+fails = "bench"
+
+[[fault]]
+name = "clip_clear_kept_after_reset"
+build = "patch -p1 --quiet -i tests/cases/clip_clear_kept_after_reset.patch"
+fails = "bench"
+
+[[fault]]
+name = "hresetn_read_answered"
+build = "patch -p1 --quiet -i tests/cases/hresetn_read_answered.patch"
+fails = "bench"
+
+[[fault]]
+name = "unit_config_hold_clip"
+build = "patch -p1 --quiet -i tests/cases/unit_config_hold_clip.patch"
+command = "make check-unit"
+says = "hold_clip_clear changed"
+
+[[fault]]
+name = "4state_no_clip_count_reset"
+build = "patch -p1 --quiet -i tests/cases/4state_no_clip_count_reset.patch"
+command = "make check-4state"
+says = "CLIP_COUNT is 0000xxxx"
 
 [[fault]]
 name = "4state_no_dac_sample_reset"
