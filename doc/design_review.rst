@@ -630,3 +630,211 @@ C15  closed  ``ADDR_CLIP_COUNT`` is gone from the patch. ``ADDR_BW`` stays,
              because the 1.1 RTL is not changed outside the ECO's
              patches, and it reaches no logic.
 ==== ======= ==============================================================
+
+Base with spare cells of release 1.3
+------------------------------------
+
+Release 1.3 folds the clip counter into the RTL, takes the ID's low byte
+from tie cells, removes ``ADDR_BW`` and adds spare cells, as the release 1.3
+section of the ec_thp plan sets out. Rows B1 to B3 give the reason for each
+RTL change. Before the release run, the change was read against its
+requirements by a reader who had no part in it, who worked the 1.2 patch, a
+one-bit fix and a flip of ID bit 2 through it (rows B4 to B18). Layout
+figures in those rows come from a trial layout of the change, read up to
+global routing, which was built with an earlier ``flow/spares.tcl`` (21
+gates and two clk flops an island, with the flops' QN on a net of their
+own). The bench, model, interface and verification pages were still being
+finished at the time and were read as they stood.
+
+==== ============================================== ======== ============================================== ====================================
+id   failing case or question                       severity proposed fix                                   checked by
+==== ============================================== ======== ============================================== ====================================
+B1   The next base must carry the 1.2 ECO in its    high     Fold the RTL, model and bench patches of 1.2   all bench runs, and the fold against
+     RTL. Kept as patches beside the RTL, the clip           into rtl/, model/ and tb/ (cancel_out,         ed81f11 (B17)
+     counter would be lost from any rebuild and              cfg_cdc, ahb_regs, ec_thp), unchanged in
+     from every check that reads rtl/.                       function.
+B2   The ID of a later release must be changeable   high     Each bit of the low byte comes from an id_tie  ``make check-id-ties``, faults
+     in metal alone. A constant ID is spread by              pair (a TIEHIx1 and a TIELOx1 cell), kept by   id_tie_swapped and id_tie_apart
+     synthesis into the readback logic, so a new             name through the flow, and the bit's logic
+     value would need new gates.                             sits on one of them.
+B3   ``ADDR_BW`` in the package is 0x1A0, which is  low      Remove it.                                     the design check and the ``ahb``
+     not BW's address (0x190), and nothing uses it.                                                         runs
+     A later change that took it would decode the
+     wrong word.
+B4   ``scripts/check_spares.tcl`` fails every       high     Leave tie cells out of the open-output rule.   ``make check-spares`` passes on a
+     correct layout. Its rule that outputs stay              Their nets are judged further down in the same routed trial, and fails on distance
+     open also runs over the tie cells, whose                loop.                                          alone after
+     output must drive the island's tie net. On the                                                         tests/cases/spares_far_island.tcl
+     trial layout after the tree it reports
+     "spare_iNN_tie/L drives net spare_iNN_low, not
+     left open" for all 33 islands, so ``make
+     check-final`` stops there, and the
+     ``spares_far_island`` fault has no passing
+     check to fail.
+B5   The unused cell of each ID pair is placed far  high     After global placement and before the spares   ``make check-id-ties`` on the trial,
+     from its partner. It has no load, so global             go in, place each open cell on a free site     and the new planted case
+     placement drops it anywhere. On the trial all           next to its partner and make both FIRM.
+     eight open cells sit in the southwest corner            ``scripts/check_id_ties.tcl`` fails when the
+     (x 4.8 to 14.3 um, y 13.5 to 22.7 um after the          two cells of a pair are more than a few um
+     tree) while the used cells and their two loads          apart (3 um, say), with a planted case that
+     are in the northeast corner, 212 to 237 um              moves one.
+     (Manhattan) away, at 3_3, 4_cts and 5_1_grt
+     alike. Flipping any bit then needs a net
+     across the die and the SRAM band, and after
+     1.3 neither cell can move.
+B6   Cell area is at the 7,400 um2 bar before the   high     Decide before the base is frozen: recover area the goals check of sign-off on the
+     routed stages. The trial at global routing has          in the flow, or trim the spare functions that  trial's final layout
+     7,303.5 um2 of cells, 94.3 of spares and 1.5            the 1.2 table over-provides. One gate fewer
+     of ID and other ties, 7,399.4 in all. Release           per island saves 1.9 (INV) to 2.9 um2 (NAND2),
+     1.1 grew 5.6 um2 from global routing to the             and the 1% floor (531 gates) leaves room for
+     final layout (7,232.1 to 7,237.7), which puts           about 160 fewer. Give the plan's area sum from
+     1.3 near 7,405. The plan's sum starts from the          the trial's figures.
+     7,260 of the 1.2 ECO layout, but the
+     resynthesised counter and readback select add
+     561 logic cells (66.9 um2) over 1.1 at the
+     tree stage, where the ECO added 22.4 um2.
+B7   Setup and hold of a metal-only fix are not     high     Time the one-bit fix and the 1.2 count and     a scripted spare-only ECO on a copy
+     planned for. One spare AO21 (A1 and A2 joined)          readback paths on the trial's spares at SS and of the routed trial, timed by
+     from the nearest island, put ahead of the D             FF, and put the result in the plan. Then       sign-off's slack check in its own
+     pin of 25 random clk flops on the trial after           either raise the Vt recovery floor (90 ps,     output folder
+     the tree, cost 22 to 91 ps at SS (median 52             say) on the likely targets or near the
+     ps, placement parasitics), with the islands             islands, or give each island SLVT twins of the
+     1.8 to 16.9 um away. On the released 1.1                AO21, AO22 and INV and one HB cell, inside the
+     layout at SS, after the Vt recovery to its 30           area of B6.
+     ps floor, 989 endpoints have under 90 ps and
+     388 under 60 ps. A metal-only ECO can change
+     no master (``base_layers``), every spare is
+     LVT, and no spare is a hold cell, although 22
+     of 74 spare SI pins took hold buffers in the
+     in-chain trial. The 1.2 ECO itself needed 35
+     SLVT swaps with its cells within 9.5 um of
+     their targets.
+B8   The spare mix misses the 1.2 case where it     medium   Make one NAND2 and one NOR2 of each island an  function counts of ``make
+     matters. The plan's own table gives 99 AND,             AND2 and an AO21 (AND3x1 and OR2x2 are the     check-spares``, and the plan's table
+     OR, AND-OR and OR-AND gates within reach of a           same width). That gives 121 of those kinds     rebuilt from spares.txt
+     quarter against 120 in the patch (about 180             within reach of a quarter and leaves 22 NAND
+     once mapped), while NAND and NOR have 44                and NOR, with no change of area or island
+     against 14, AOI and OAI 22 against 11, and              width. Write the shortfall that remains after
+     buffers 22 against 12. NAND2x1, NOR2x1, AND2x2          mapping down as accepted.
+     and AO21x1 are all 0.324 um wide.
+B9   Bit 2 flipped by the plan's steps: once        medium   Reorder the steps: start incremental global    the script on a trial copy, then
+     ``ID_VALUE`` changes with the loads, nothing            routing, clear dont_touch, reconnect, destroy  ``make check-id-ties`` and a clean
+     in ``check_id_ties.tcl``,                               the wires of both nets, end it, route and hold DRC report from the router
+     ``check_spares.tcl``, the frozen                        again. Commit the flip as a script that takes
+     ``base_layers`` check, equiv or rtl stops it.           the new byte and finds the pairs by name, and
+     Step 3 starts incremental global routing                run it on a copy of the routed trial.
+     "before the edit" but is listed after the edit
+     in step 2. Done in the listed order, the moved
+     nets get no guide, which is what left 32 nets
+     open in the first 1.1 closing attempt. No
+     script does the flip, so it has never run, and
+     with B5 open it routes a net of over 200 um.
+B10  Equiv, rtl and structure with the spares in    medium   Rebuild the trial with the present script and  that run
+     have not run on any 1.3 netlist. The 74 spare           run sign-off on it with ``--only`` size,
+     flops have QN open and the 693 gates drive              equiv, rtl, structure, crossings and
+     nothing, so they should drop out as                     constrained, into its own output folder,
+     unobservable, and the ID tie cells keep their           before the release run. List anything it finds
+     names from ``files.synth`` to the final                 on the spares (tied D, SE and SI as
+     netlist. The trial was built with an older              unconstrained pins, for example).
+     ``flow/spares.tcl`` that gives each spare flop
+     a one-pin QN net (74 RSZ-0104 warnings at
+     global routing), so it is not the netlist that
+     sign-off will judge.
+B11  The shared repair loop can go stale or break   medium   Add ``flow/eco_repair.tcl`` to ``ECO_INPUTS``. ``make eco`` runs again after a
+     unseen. ``ECO_INPUTS`` does not list                    Keep a target that runs the functional ECO's   change to ``flow/eco_repair.tcl``,
+     ``flow/eco_repair.tcl``, so after an edit of            edit phase on a small case. Leave ``spare_*``  and the new target passes
+     it the eco stage stays up to date with a                flops out of the candidates in
+     layout from the old loop.                               ``clock_and_scan``.
+     ``scripts/eco_functional.tcl`` has no make
+     target any more, so nothing runs its use of
+     the loop. ``scripts/eco_patch.py`` links a new
+     flop into the chain just ahead of the nearest
+     SDFH on the same clock root, and that can be a
+     spare flop, whose SI is on a held tie net.
+B12  A used spare fails the project's own checks.   low      Have the ECO write a list of used spares that  a planted case that links one spare
+     After the planned metal ECO,                            both checks read, or count a spare whose       into chain 3 of a copy
+     ``check_spares.tcl`` fails every spare that             inputs have left the tie net as used.
+     was used (the plan says so), and
+     ``scripts/scan_shift.sh`` counts spare flops
+     out by name, so a spare linked into a chain as
+     the plan describes gives "the chains hold N+1
+     flops, the netlist N".
+B13  ``check_spares.tcl`` has no setting for a      low      Add a tree stage (flops held, tie nets not yet the check on the trial's 4_cts and
+     layout between the tree and detailed routing.           routed). Write a copy of the database right    5_1_grt
+     ``STAGE=placed`` fails the spare flops held at          after ``flow/spares.tcl`` and use it as
+     the tree, and the final stage fails the                 ``PLACED_ODB``.
+     unrouted tie nets, so 4_cts and 5_1_grt can't
+     be judged (the plan's pass after the tree used
+     a copy of ``flow/cts_finish.tcl`` without the
+     hold). ``PLACED_ODB`` in the Makefile is 3_5,
+     after resizing and detailed placement, so a
+     move in those steps goes unseen.
+B14  The ID tie nets are not held. The 16 cells are low      Hold both nets of every pair in                ``make check-id-ties`` on the trial,
+     dont_touch, their nets are not, while the               ``flow/floorplan_prepare.tcl``, and fail the   and a planted buffer
+     spare tie nets are. A repair buffer on a bit's          check on an unheld net or a buffer among the
+     net would still pass ``check_id_ties.tcl``,             loads.
+     which counts the buffer as the load. The trial
+     has none up to global routing.
+B15  Figures and text. ``flow/config.mk`` says the  low      Correct the comment and the flop figures, add  reading
+     chains are stitched after the spares, but               the AND2 to the example, write rows B1 to B3,
+     ``flow/resize_prepare.tcl`` stitches first.             and bring the interface and verification pages
+     The plan says 1.2 added 19 clk flops and one            to 1.3.
+     hclk flop, but it added 18 on clk (16 count
+     bits, two ``clipped_held``) and two on hclk
+     (``clip_clear_hclk``, ``hold_clip_clear``),
+     and chain 7 went from 198 to 200. The one-bit
+     example has no synchronous reset, which takes
+     an AND2. The plan cites rows B1 to B3, which
+     are not in the review table yet. The interface
+     page still covers 1.1 and 1.2 (ID
+     0x4543_0102), and the verification notes still
+     describe the 1.2 patch flow. Both are being
+     finished.
+B16  The new planted cases are not sign-off faults  low      Add the five ``[[fault]]`` entries, and say in ``signoff run ... --only faults``
+     yet: ``clip_clear_kept_after_reset``,                   the verification notes that a dropped clear
+     ``clip_stop_over_clear``,                               under ``rst_n`` is not observable.
+     ``hresetn_read_answered``,
+     ``4state_no_clip_count_reset`` and
+     ``unit_config_hold_clip`` have no
+     ``[[fault]]``. The three ``clip_no_*`` patches
+     named build/eco_clip/src when the review began
+     and now name rtl/cancel_out.sv and apply from
+     the root. A CLIP_CLEAR written under ``rst_n``
+     that is dropped can't be seen, since ``rst_n``
+     clears the taps and the count and the count is
+     0 at the landing either way. The bench catches
+     a doubled clear only.
+B17  Fold against 1.2. The ed81f11 patches, applied none     none                                           ``--only bench,coverage`` (16 of 16,
+     to the ed81f11 sources, differ from the                                                                3 of 3), unit_tests.sh and
+     working tree's RTL only in the ID tie cells,                                                           sim_4state.sh with and without the
+     ID 0x4543_0103, the removed ``ADDR_BW`` and                                                            cases, on copies of the tree
+     one comment, and in the model only by the
+     count of clears at the stop. The bench (12
+     runs, with the new hresetn, stop-clear and
+     rst_n cases) and coverage pass. The unit and
+     four-state benches pass, and fail with
+     ``unit_config_hold_clip`` and
+     ``4state_no_clip_count_reset``. Mutants were
+     not run.
+B18  Chains and spares on the trial.                none     none                                           ``check_chains.py`` and
+     ``scripts/check_chains.py`` passes on its                                                              ``check_spares.tcl`` on the trial,
+     netlist at global routing: seven clk chains of                                                         ``make check-scan`` on the final
+     578 or 579 flops (0.15% over the mean) and 200                                                         layout
+     on hclk, 4,247 in all, which is 4,321 scan
+     flops less the 74 spares. Every spare flop is
+     on a clock tree leaf with D, SE and SI on its
+     island's tie net. The supply pins of all 800
+     spares and 16 ID ties are connected, no tie
+     net carries a buffer, the farthest logic cell
+     is 16.15 um from a spare, and the 8 hclk
+     spares lie within 17.96 um of a register-file
+     or crossing flop. ``make check-scan`` was not
+     run, since the trial has no final netlist.
+==== ============================================== ======== ============================================== ====================================
+
+The setup figures of B7 come from placement parasitics at SS with the
+flow's Liberty and the trial's constraints, and from the 1.1 release layout
+with its own extraction, whose worst slack (29.89 ps) equals the 1.1
+sign-off figure. Not run for this review: mutants, ``make check-scan``,
+sign-off's logic, timing and layout checks, and anything on the trial
+after global routing.

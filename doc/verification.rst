@@ -170,7 +170,20 @@ scripts/sim_4state.sh            four-state power-up simulation in Icarus: no
 scripts/unit_tests.sh            unit benches of echo_history, cfg_cdc and
                                  sram_2p_64x64 in Icarus, one for each
                                  mutant that survives the port-level bench
-scripts/scan_shift.sh            a shift through every scan chain of a netlist
+scripts/scan_shift.sh            a shift through every scan chain of a netlist,
+                                 every scan flop but the spares on a chain
+scripts/check_chains.py          the chains traced in the final netlist: one
+                                 clock a chain (chain 7 on hclk), the longest
+                                 clk chain at most 1% over their mean
+scripts/check_spares.tcl         spare gates at least 1% of the logic cells,
+                                 the required functions, at least 32 spare
+                                 flops on clk and 8 on hclk by the register
+                                 file, every logic cell within 20 um of a
+                                 spare, inputs on tie nets, outputs open,
+                                 holds, no spare moved or resized since
+                                 insertion, at most 100 um2
+scripts/check_id_ties.tcl        the 16 ID tie cells held, side by side, and
+                                 the low byte that they give equal to the RTL's
 scripts/check_slvt.tcl           SLVT share of the standard cells, at most 10%
                                  (the specification's 28% is a hard limit)
 scripts/check_hold_buffers.tcl   hold buffers on the routed block, at most 2,500
@@ -199,7 +212,10 @@ the script until it is removed.
 Each has a bad design input in tests/cases (a cut chain, a lost reset, a
 detour on M8, cells swapped to SLVT, a slow clock leaf, weak SRAM clock
 gates, other buffers named as hold buffers, a die made taller, a renamed
-pin in a timing model, a timing model 20 ps optimistic on one input), and signoff/ec_thp.toml lists each as a
+pin in a timing model, a timing model 20 ps optimistic on one input, a
+netlist with one chain longer than the rest, a spare island moved into a
+corner, an ID bit moved to its other tie cell, an ID tie cell moved 20 um
+from its partner), and signoff/ec_thp.toml lists each as a
 ``[[fault]]``, so every sign-off run plants it in a copy and shows that the
 check fails on it. The scan chain fault runs only at a release, because a
 shift takes about two minutes. Two of them have limits of
