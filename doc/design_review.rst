@@ -506,6 +506,10 @@ C15  unused and stale address constants        low      ``ADDR_BW`` is 0x1A0 in 
                                                         be 0x190, or both constants should go.
 ==== ========================================= ======== ============================================ ==========================
 
+Line numbers in C12 and C14 are those of scripts/eco_functional.tcl at
+commit ed81f11. From release 1.3 the repair loop of that script is in
+flow/eco_repair.tcl.
+
 The setup and hold figures of C7 and C8, in ps, read at SS for setup and at
 FF for hold. The trial column is the layout after the edit, and the
 repaired column is the same layout after the routed repair.

@@ -32,7 +32,8 @@ foreach inst $counted {
     break
   }
   set name [[$inst getMaster] getName]
-  if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $name -> stem]} {
+  # odb refuses a new master for a held cell (the spares and the ID ties)
+  if {[$inst isDoNotTouch] || ![regexp {^(.*_ASAP7_75t_)(L|R)$} $name -> stem]} {
     continue
   }
   if {![dict exists $twins $name]} {
