@@ -842,3 +842,66 @@ with its own extraction, whose worst slack (29.89 ps) equals the 1.1
 sign-off figure. Not run for this review: mutants, ``make check-scan``,
 sign-off's logic, timing and layout checks, and anything on the trial
 after global routing.
+
+The rows were closed on the release 1.3 layout (runs/release_1_3.rst),
+whose rehearsal from a fresh clone gave the same figures.
+
+==== ======= ==============================================================
+id   status  how it was closed
+==== ======= ==============================================================
+B1   closed  All twelve bench runs pass on the folded RTL (16 of 16 bench
+             items), and the fold equals the 1.2 patches (B17).
+B2   closed  ``make check-id-ties`` passes (low byte 0x03 from 16 held
+             tie cells), and fails on both planted cases.
+B3   closed  ``ADDR_BW`` is gone; the design check and the bench pass.
+B4   closed  Tie cells are left out of the open-output rule.
+             ``make check-spares`` passes on the routed layout and fails
+             on distance alone with tests/cases/spares_far_island.tcl.
+B5   closed  After global placement the open cell of each pair goes beside
+             its partner, detailed placement makes both legal, and both
+             are FIRM from the tree on. The check fails a pair more than
+             3 um apart (tests/cases/id_tie_apart.tcl fails it at
+             20.70 um).
+B6   closed  Islands hold 17 gates and one clk flop (70.3 um2 of spares in
+             all). Cell area is 7,379.4 um2 against the 7,400 target.
+B7   partly  The Vt recovery stops at 60 ps. On the release layout, read
+             as sign-off reads it at SS, no endpoint is under 60 ps (worst
+             +63.7 ps) and 270 are under 90 ps (1.1: 388 and 989), so a
+             spare gate of median delay fits on any path. No spare is SLVT
+             or a hold cell, since the area target leaves no room, and no
+             metal-only fix was timed on the routed layout.
+B8   closed  Each island holds 9 AND, AND-OR and OR-AND gates and one NAND2
+             and one NOR2 (99 of those kinds within reach of a quarter).
+             The plan's table shows what remains short of the 1.2 case.
+B9   closed  The plan's steps start incremental global routing first, and
+             scripts/eco_id_byte.tcl does the change. On a copy of the
+             rehearsal layout it moved bits 0 to 2 (0x03 to 0x04) and the
+             router ended with 0 violations. That copy was not signed off.
+B10  closed  Structure, equiv and rtl pass with the spares in, on the trial
+             and on the release layout.
+B11  closed  ``ECO_INPUTS`` lists flow/eco_repair.tcl, and
+             scripts/eco_patch.py leaves spare flops out of the chain
+             candidates. The functional ECO's use of the shared loop was
+             run on the 1.2 inputs and gave the 1.2 ECO layout byte for
+             byte; it has no make target on main.
+B12  open    A used spare fails ``check-spares``, and a spare linked into a
+             chain fails ``check-scan``. The next ECO must give the checks
+             its list of used spares.
+B13  partly  ``PLACED_ODB`` is now the database written right after the
+             spares go in. The check still has no stage between the tree
+             and detailed routing.
+B14  closed  The nets of the ID pairs are held from the floorplan, and the
+             check fails an unheld net or a buffer among a bit's loads.
+B15  closed  The comment, the flop figures (18 on clk, 2 on hclk), the
+             reset AND2 of the one-bit example and rows B1 to B3 are in,
+             and the interface and verification pages cover 1.3.
+B16  closed  The five cases are ``[[fault]]`` entries, and the sign-off
+             faults check passes with them. The verification notes say
+             that a clear dropped under ``rst_n`` can't be seen.
+B17  closed  No change needed.
+B18  closed  ``make check-scan`` passes on the release layout (4,247 flops
+             in 8 chains, the 41 spare flops outside them).
+C3   closed  The resets runs cut TAPk, BW and CLIP_COUNT reads with
+             ``hresetn`` in each of their cycles (row C3 of release 1.2).
+C15  closed  ``ADDR_BW`` is removed (B3).
+==== ======= ==============================================================

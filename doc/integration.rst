@@ -4,11 +4,12 @@ ec_thp integration notes
 ``ec_thp`` is delivered as a hard macro of 167.067 x 125.300 um (4:3), and
 the PHY places four copies, one per port. This page is for the owner of the
 top level. The ports and registers are specified in the ec_thp interface,
-and the floorplan and clocking in the ec_thp plan. Every figure here is of
-release 1.1, from the release run of the layout built at commit e7b2e73,
-recorded in runs/release_1_1.rst. Release 1.0 (commit 62e0ff3,
-runs/signoff_closing.rst) has the same outline, pins and power grid, so
-its LEF is unchanged; its timing models and power differ.
+and the floorplan and clocking in the ec_thp plan. The body of this page
+gives the figures of release 1.1, from the release run of commit e7b2e73
+(runs/release_1_1.rst). Releases 1.2 and 1.3 keep its outline, pins, power
+grid and LEF, and their own figures are in the sections at the end. Release
+1.0 (commit 62e0ff3, runs/signoff_closing.rst) has the same outline, pins
+and power grid too; its timing models and power differ.
 
 Outline and placement
 ---------------------
@@ -151,16 +152,17 @@ in the netlist. The scan flop has only an inverting output, so a chain
 inverts the data of every flop behind it. ``scan_out`` follows the last flop
 of its chain in functional use too.
 
-======= ======== =================================== ===================================
-chain   clock    flops in 1.1                        flops in 1.2
-======= ======== =================================== ===================================
-0 to 6  ``clk``  576, 575, 576, 575, 576, 575, 576   576, 575, 577, 576, 592, 575, 576
-7       ``hclk`` 198                                 200
-======= ======== =================================== ===================================
+======= ======== =================================== =================================== ===================================
+chain   clock    flops in 1.1                        flops in 1.2                        flops in 1.3
+======= ======== =================================== =================================== ===================================
+0 to 6  ``clk``  576, 575, 576, 575, 576, 575, 576   576, 575, 577, 576, 592, 575, 576   578, 578, 578, 579, 578, 578, 578
+7       ``hclk`` 198                                 200                                 200
+======= ======== =================================== =================================== ===================================
 
-Release 1.2 adds its 20 flops to four chains (see Release 1.2 below).
-Chains 2 and 3 then grow by one flop each and change their inversion, and
-chain 4, at 592 flops, sets the shift length.
+Release 1.2 added its 20 flops to four chains. Chains 2 and 3 then grew by
+one flop each and changed their inversion, and chain 4, at 592 flops, set
+the shift length. Release 1.3 stitches the chains again, and chain 3, at
+579 flops, sets the shift length. Its spare flops are on no chain.
 
 Modes and constraints
 ---------------------
@@ -269,11 +271,11 @@ address    register     change
 The driver must read CLIP_COUNT as a TAPk read, with its wait states. It
 keeps counting through ``hresetn`` and is cleared by ``rst_n``.
 
-``make eco-views`` writes the views of the ECO layout into
-``build/eco_clip/views``, and ``make eco-check-views`` checks them as it
-checks 1.1's. The LEF is byte for byte 1.1's (views/ec_thp.lef), and the
-1.2 timing models are committed in views/clip_count. The views check on the
-1.2 models, from the rehearsal ECO layout:
+At commit ed81f11, ``make eco-views`` writes the views of the ECO layout
+into ``build/eco_clip/views``, and ``make eco-check-views`` checks them as
+it checks 1.1's. The LEF is byte for byte 1.1's (views/ec_thp.lef), and the
+1.2 timing models are committed there in views/clip_count. The views check
+on the 1.2 models, from the rehearsal ECO layout:
 
 =========================== ====== ===== ==================================
 arcs                        corner count model optimistic by (ps)
@@ -289,3 +291,55 @@ The ranges are 1.1's to the tenth of a ps, and the port skew is 28.0 ps
 (1.1: 28.4 ps). Power on the sustained workload is 49.48 mW
 (1.1: 49.45 mW), IR drop 1.72%, and the smallest hold slack at FF is
 10.0 ps.
+
+Release 1.3
+-----------
+
+Release 1.3 is a new layout with the function of revision 1.2 and the ID
+0x4543_0103. Its outline, pins and their order, power grid and LEF are
+1.1's (views/ec_thp.lef is unchanged, byte for byte), so a top that places
+1.1 or 1.2 takes 1.3 in the same slot. The timing models in views/ are
+1.3's. The register map is that of revision 1.2, and only the ID differs:
+
+========== ============ ===================================================
+address    register     change
+========== ============ ===================================================
+0x000      ID           reads 0x4543_0103 (1.2: 0x4543_0102), the low byte
+                        being the revision
+========== ============ ===================================================
+
+The low byte comes from a tie-high and a tie-low cell a bit, so a later
+release may change it in metal alone. The top sees nothing of that, nor of
+the spare cells: 33 islands of unused gates and flops inside the block,
+with their inputs tied and their outputs open. The spare flops sit on the
+block's clock trees, so they add a little clock load (41 flops of 4,288),
+and none is on a scan chain.
+
+Figures of the release run that the top uses:
+
+=============================== ============================================
+figure                          1.3 (1.1)
+=============================== ============================================
+power, sustained workload, TT   49.7 mW (49.5 mW), 30.7 mW of it in the
+                                SRAMs, 3.8 mW in the clock network
+static IR drop in the block     1.72% (1.72%), so 1.28% of the 3% is left
+                                for the top
+clk insertion delay             320 ps at SS, 206 ps at FF (329, 221 ps)
+clk skew                        40 ps at SS, 33 ps at FF (51, 47 ps)
+port skew                       16.6 ps (28.4 ps)
+setup slack at SS               +63.7 ps (+29.9 ps)
+hold slack at FF                +10.0 ps (+9.9 ps)
+=============================== ============================================
+
+The views check on the 1.3 models:
+
+=========================== ====== ===== ==================================
+arcs                        corner count model optimistic by (ps)
+=========================== ====== ===== ==================================
+input setup                 SS     208   -0.1 (``rst_n`` fall) to 2.8
+                                         (``hwdata[22]`` rise)
+clock-to-output             SS     162   -0.9 to -0.2
+input hold                  FF     206   -0.7 to 0.3
+clock-to-output             FF     162   1.1 to 1.6
+=========================== ====== ===== ==================================
+

@@ -540,7 +540,9 @@ clk flops cost 22 to 91 ps at SS (median 52 ps, placement parasitics). The
 routed ECO's Vt recovery therefore stops at 60 ps instead of 30 ps: an SLVT
 cell goes back to LVT only where every path through it keeps 60 ps. A path
 that routing left above 60 ps then has room for a spare gate of median
-delay. Paths that routing left under 60 ps keep what they had.
+delay. Paths that routing left under 60 ps keep what they had. On the
+release 1.3 layout no endpoint is under 60 ps at SS and 270 are under
+90 ps (1.1: 388 and 989).
 
 Routed repair
 ~~~~~~~~~~~~~
@@ -626,9 +628,10 @@ none and get no island, which leaves 33. If any logic cell, as globally
 placed, were still more than 18 um from an island, the script would add an
 island beside it. The 2 um between 18 and 20 um are kept for legalisation,
 which moved cells by 5.1 um at most on the 1.1 placement but by 0.2 um on
-average. No island had to be added on the 1.1 placement.
+average. No island had to be added on the 1.1 placement or on the 1.3
+placement.
 
-An island is four rows high (1.08 um) and 2.592 um wide, or 3.348 um with
+An island is four rows high (1.08 um) and 1.944 um wide, or 2.592 um with
 hclk flops. Its cells abut, widest first, each in the row that is shortest
 so far, at legal sites and in the orientation of each row. Four rows keep
 an island well inside the 4.6 um between two strap keep-outs.
@@ -820,68 +823,46 @@ tests/cases/spares_far_island.tcl moves the island nearest the middle of
 the north edge, which stands in the channel of the northwest SRAM copy, to
 the northwest corner of the core. The check must then fail on distance.
 
-Measured on the 1.1 placement
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+Measured
+^^^^^^^^
 
-On a scratch copy of the 1.1 ``3_3_place_gp.odb``, flow/spares.tcl and
-flow/scan_stitch.tcl were sourced, then ``detailed_placement`` and
-``check_placement``, and scripts/check_spares.tcl read the result with
-``STAGE=placed`` and the same database as ``PLACED_ODB``.
+On the release layout (runs/release_1_3.rst), ``make check-spares`` gave
+``PASS spares: 561 gates (1.06% of 53083 logic cells), 41 flops (33 clk,
+8 hclk), 70.28 um2, 33 islands, farthest logic cell 16.15 um``, with no
+spare moved or resized since insertion.
 
 ================================== ==========================================
 figure                             value
 ================================== ==========================================
 islands                            33 (7 x 5 grid, 2 points in the gaps)
-spare gates                        693, 1.33% of 52,114 logic cells
-spare flops                        66 on clk, 8 on hclk (17.7 um at most from
+spare gates                        561, 1.06% of 53,083 logic cells
+spare flops                        33 on clk, 8 on hclk (18.5 um at most from
                                    a register-file or crossing flop)
-area                               65.92 um2 gates, 26.97 um2 flops,
-                                   1.44 um2 ties, 94.33 um2 in all
-farthest logic cell                16.06 um from a spare cell
-legalisation                       no failure, 5.1 um largest move
-run time                           spares 3.1 to 5.1 s over five runs,
-                                   stitching 0.3 to 0.5 s, detailed placement
-                                   0.8 to 1.3 s
-check                              ``PASS spares: 693 gates (1.33% of 52114
-                                   logic cells), 74 flops (66 clk, 8 hclk),
-                                   94.33 um2, 33 islands, farthest logic
-                                   cell 16.06 um``
-planted case                       ``FAIL spares: 308 logic cells lie over
-                                   20 um from every spare cell, the farthest
-                                   g_copy\[0\].u_history.u_odd.u_read_gate.u_icg
-                                   at 31.72 um, and 34 more above``
+area                               53.89 um2 gates, 14.94 um2 flops,
+                                   1.44 um2 ties, 70.28 um2 in all
+farthest logic cell                16.15 um from a spare cell
+insertion                          2.6 s in the flow's resize stage
+planted case                       ``FAIL spares: 335 logic cells lie over
+                                   20 um from every spare cell``, on a copy
+                                   of a 1.3 placement with one island moved
+                                   to the northwest corner
 ================================== ==========================================
 
-The 1.1 placement was also taken with the spares through the flow's own
-resize, detailed placement, clock tree and global routing steps, with
-flow/resize_prepare.tcl as the PRE_RESIZE hook and a copy of
-flow/cts_finish.tcl without the hold of the spare flops. The check passed after the tree and
-after global routing (``STAGE=placed``, ``PLACED_ODB`` the database right
-after insertion).
-
-================================== ============== ==============
-figure after the clock tree        1.1            1.1 with spares
-================================== ============== ==============
-worst setup slack                  2.54 ps        1.87 ps
-worst hold slack                   9.92 ps        8.92 ps
-hold buffers                       1,043          1,112
-global routing overflow            none           none
-global routing wire length         359,767 um     361,895 um
-================================== ============== ==============
+Before the release, the spares were tried on the 1.1 placement through the
+flow's resize, detailed placement, clock tree and global routing steps,
+then, with 21 gates and two clk flops an island, through a full trial of
+the 1.3 flow. No spare moved or changed master in either, and in the trial
+the structure, equivalence and RTL checks of sign-off passed with the
+spares in.
 
 Not run or not covered:
 
-- Detailed routing, so the routing of the tie nets and the check at its
-  final stage (which also wants every tie net routed) are untried. After
-  global routing the check fails at the final stage on the 33 unrouted tie
-  nets, as it should.
-- A full 1.3 flow with the 1.3 netlist.
 - No ECO has used a spare yet, so cutting a tie connection and rerouting
-  it is untried.
+  it is untried. The ID change of scripts/eco_id_byte.tcl, which moves
+  loads between tie cells in the same way, was routed on a copy of the
+  rehearsal layout (runs/release_1_3.rst).
 - After an ECO the check would fail every spare that the ECO used, since
   its inputs leave the tie net. It has no list of used spares yet.
-- On the 1.1 placement the two south corners and the northwest corner hold
-  little logic. Six islands there are the nearest island for 11 to 500
-  standard cells each, against about 2,000 to 2,700 for the others. We keep
-  them, since the 1.3 placement may differ and a fix near the edge ports is
-  as likely as any.
+- The two south corners and the northwest corner hold little logic. The
+  six islands there are the nearest island for few standard cells, but
+  they are kept, since a fix near the edge ports is as likely as any.

@@ -23,6 +23,9 @@ closing run, fresh clone      GDS, release     +107     0         +16.7 (7)  0  
 1.2 clip ECO, trial           ECO, sign-off    +29.8    0         +9.5 (11)  0          n/a   7,259      eco_clip_count.rst
 1.2 clip ECO, rehearsal       ECO, sign-off    +26.2    0         +10.0 (12) 0          0     7,260      eco_clip_count.rst
 1.2 release, fresh clone      ECO, release     +26.2    0         +10.0 (13) 0          0     7,260      eco_clip_count.rst
+1.3 trial, working checkout   GDS, sign-off    +32.1    0         +9.9 (14)  0          n/a   7,404      release_1_3.rst
+1.3 rehearsal, fresh clone    GDS, sign-off    +63.7    0         +10.0 (15) 0          0     7,379      release_1_3.rst
+1.3 release, fresh clone      GDS, release     +63.7    0         +10.0 (16) 0          0     7,379      release_1_3.rst
 ============================= ================ ======== ========= ========== ========== ===== ========== =========================
 
 (1) Ideal clocks, before the tree and hold repair: SRAM read-address pins
@@ -73,4 +76,19 @@ ECO's checks and views and ``signoff run signoff/ec_thp_clip.toml
 (13) func at FF. One ``make signoff`` from a fresh clone of commit ed81f11
 builds 1.1 and the ECO and signs off both configurations; the ECO's
 ``--release`` run passes on the same layout.
+
+(14) func at FF. The working checkout with 21 spare gates and two spare clk
+flops an island. Sign-off ran only the logic, layout and timing checks
+and the goals. All passed but the cell-area goal (7,403.9 against 7,400).
+
+(15) func at FF. One ``make signoff`` from a fresh clone of commit 3b88d8f.
+Every check passed except ``rebuilt`` (the 1.1 timing models were still
+committed) and ``faults`` (the SLVT case tried to swap a held spare cell).
+``signoff run --record`` of the figure checks on this layout wrote the
+committed rows.
+
+(16) func at FF. One ``make signoff`` from a fresh clone of commit ec50125,
+SIGNOFF PASS with 31 checks. Its ``6_final.def`` equals the rehearsal's.
+``--release`` with the same files passed on the rehearsal's copy of the
+layout.
 

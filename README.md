@@ -11,11 +11,12 @@ reads the taps back.
 
 ![Routed design](runs/routed_layout.png)
 
-The picture shows the routed cells of release 1.1 (the release build of
-commit e7b2e73, drawn by scripts/layout_picture.py): the SRAM copies (grey) stand
-against the north and south edges of a central band, and the hatched
-strips are the soft blockages over their channels. Flops are orange,
-logic blue and buffers green.
+The picture shows the routed cells of release 1.3 (the release build of
+commit ec50125, drawn by scripts/layout_picture.py): the SRAM copies (grey)
+stand against the north and south edges of a central band, and the hatched
+strips are the soft blockages over their channels. Flops are orange, logic
+blue and buffers green. The spare-cell islands and the ID's tie cells are
+red.
 
 ## Releases
 
@@ -24,24 +25,45 @@ logic blue and buffers green.
 | 1.0 | 62e0ff3 | runs/signoff_closing.rst |
 | 1.1 | e7b2e73 | runs/release_1_1.rst |
 | 1.2 | ed81f11 | runs/eco_clip_count.rst |
+| 1.3 | ec50125 | runs/release_1_3.rst |
 
 Releases are named by commit. The repository holds no release tags.
 
 Each release was built from a fresh clone of its commit beside the locked
 limits, with `build/` linked to an empty folder: `make signoff` built the
 design to GDS, passed the project's own checks and the views check, and
-ended in SIGNOFF PASS with the locked files compared (the limits; for 1.1
-also the bench and the reference model) and `signoff/pending` empty. `signoff run signoff/ec_thp.toml --release` on
-the same layout then passed too. After 1.1, commit 62e0ff3 was built once
-more from a fresh clone and passed sign-off with the figures, views and
-record of 1.0 (runs/release_1_1.rst). The figures below are those of 1.1.
+ended in SIGNOFF PASS with the locked files compared and `signoff/pending`
+empty. `signoff run signoff/ec_thp.toml --release` on the same layout then
+passed too. After 1.1, commit 62e0ff3 was built once more from a fresh
+clone and passed sign-off with the figures, views and record of 1.0
+(runs/release_1_1.rst). The figures below are those of 1.3.
+
+Release 1.3 is a new base layout with the function of revision 1.2 and the
+ID 0x4543_0103. It keeps the outline, pins, power grid, floorplan and
+targets of 1.1, and the clip counter of 1.2 is now in the RTL, model and
+bench. The ID's low byte comes from a pair of tie cells a bit, so that a
+later release can change it in metal alone. 33 islands of spare cells
+(561 gates of eleven kinds and 41 flops in all, with a tie cell in each
+island) stand on a grid over the core, so that the next fix can be a metal-only ECO on the routed
+1.3 database; every logic cell lies within 20 um of an island. The chains
+are stitched again by the flow, and the routed repair loop is shared by the
+base's ECO and the functional ECO's scripts. From a fresh clone of
+ec50125 beside the lock, one `make signoff` ended in SIGNOFF PASS (31 checks
+passed, `rebuilt`, `faults` and `record` among them). The `--release` run
+of the same commit passed on the rehearsal layout, whose `6_final.def` is
+byte for byte the release run's (runs/release_1_3.rst). The
+plan's release 1.3 section gives the spare plan and how a bit of the ID is
+changed.
 
 Release 1.2 adds the receive clip counter of revision 1.2 of the interface
 (CLIP_COUNT at 0x194, CTRL[10] CLIP_CLEAR, ID 0x4543_0102) as a functional
 ECO on the routed 1.1 database, with no new floorplan, placement, pins or
-outline. The RTL, model, bench and flow of 1.1 are unchanged, and now stand
-in the lock. The change is a set of patches in eco/clip_count, applied to a
-copy of the sources in `build/eco_clip/src`, synthesised as the base is,
+outline. Release 1.2 is built from its own commit (ed81f11): its patches
+and its sign-off configuration are no longer on main, since 1.3 carries the
+counter in its RTL. At ed81f11 the RTL, model, bench and flow of 1.1 are
+unchanged and stand in the lock of that time. The change is a set of
+patches in eco/clip_count, applied to a copy of the sources in
+`build/eco_clip/src`, synthesised as the base is,
 and put into a copy of the routed 1.1 block by scripts/eco_patch.py and
 scripts/eco_functional.tcl. One `make signoff` builds 1.1 (its `6_final.def`
 has the checksum of the 1.1 release build), runs the ECO on it and signs
@@ -59,8 +81,9 @@ signoff/ec_thp_clip.toml --release` on the same layout passed too
 (runs/eco_clip_count.rst). The ECO's record rows were written by `--record`
 on the rehearsal layout, whose `6_final.def` equals the release run's.
 
-Since the lock now holds 1.1's RTL, a rebuild of release 1.0 no longer
-matches it, and 1.0 is judged without the lock beside it.
+The lock of release 1.3 holds only the specification's limits. A rebuild
+of release 1.0 or 1.2 is judged beside it, so the lock check compares the
+limits alone.
 
 Release 1.1 keeps the outline, pins, power grid and every target of 1.0
 and spends less: each SRAM clock pin is gated by its port's enable, hold is
@@ -73,33 +96,52 @@ runs/release_1_1.rst has the before-and-after table.
 The RTL was frozen at commit 826abfd. One change followed, with a review
 as its reason: the reset synchroniser takes both edges of `rst_n` through
 plain flops (commit 626ca6b). Release 1.1 adds SRAM clock gates, with the
-power record of 1.0 as its reason (commit 229d501). The outline is the
+power record of 1.0 as its reason (commit 229d501). Release 1.3 folds in
+the clip counter, takes the ID's low byte from tie cells and removes an
+unused constant, with review rows B1 to B3 as their reasons (commit
+2294bfb). The outline is the
 frozen area at 4:3, 167.067 x 125.300 um (20,933.5 um2), at 46% starting
 utilization.
 
 ## Targets
 
-| target | limit | 1.1 | 1.0 |
+| target | limit | 1.3 | 1.1 |
 |---|---|---|---|
-| clk setup at SS 0.63 V 100 C, 5% OCV | 0 ps slack at 1.25 ns | +29.9 ps (func) | +107 ps |
-| hold at SS, TT and FF | 0 ps | +23.3, +16.3, +9.9 ps (func and shift) | +16.7, +20.1, +17.4 ps |
+| clk setup at SS 0.63 V 100 C, 5% OCV | 0 ps slack at 1.25 ns | +63.7 ps (func) | +29.9 ps |
+| hold at SS, TT and FF | 0 ps | +29.1, +16.9, +10.0 ps (func and shift) | +23.3, +16.3, +9.9 ps |
 | throughput, transmit and receive | 2.0 a cycle each | 2.0 and 2.0 (bench, `+test=workload`) | same |
-| port budgets (PCS, ADC, error, DAC, FFE, AHB) | as the specification | met (sign-off slack, port skew 28 ps) | met (23 ps) |
-| clk insertion delay | at most 350 ps | 329 ps SS, 221 ps FF | 333, 214 ps |
-| clk skew | at most 80 ps | 51 ps SS, 47 ps FF | 57, 42 ps |
-| slew, data and clock pins | 320 ps, 60 ps at TT | met (clock pins 26 ps at TT, SRAM pins included) | met |
-| SLVT share of cells | at most 28% | 0.32% | 17.4% |
+| port budgets (PCS, ADC, error, DAC, FFE, AHB) | as the specification | met (sign-off slack, port skew 17 ps) | met (28 ps) |
+| clk insertion delay | at most 350 ps | 320 ps SS, 206 ps FF | 329, 221 ps |
+| clk skew | at most 80 ps | 40 ps SS, 33 ps FF | 51, 47 ps |
+| slew, data and clock pins | 320 ps, 60 ps at TT | met (clock pins 25 ps at TT, SRAM pins included) | met (26 ps) |
+| SLVT share of cells | at most 28% | 0.53% | 0.32% |
 | signal layers | M1 to M7 | M2 to M7, nothing on M8 or M9 | same |
-| static IR drop per rail, SRAMs at 1.5 mW | at most 3% | 1.72% | 2.61% |
+| static IR drop per rail, SRAMs at 1.5 mW | at most 3% | 1.72% | 1.72% |
 | outline | 4:3, at most 20,935 um2 | 167.067 x 125.300 um, 20,933.5 um2 | same |
-| utilization at the floorplan | 46% | 45.6% (46.6% after routing) | 45.96% (48.6%) |
-| cells | about 50,000 (ceiling 100,000) | 56,383 placed, 52,114 logic cells | 61,783, 52,592 |
+| utilization at the floorplan | 46% | 45.99% (47.4% after routing) | 45.6% (46.6%) |
+| cells | about 50,000 (ceiling 100,000) | 57,565 placed, 52,695 logic cells | 56,383, 52,114 |
 | DRC and LVS | no error beyond a stock block's | pass | pass |
 
-The release targets of 1.1 are its own, not the specification's. Cell
-area, power and hold slack are goals in signoff/ec_thp.toml, and the
-project's own scripts hold the hold-buffer count and the SLVT share
-(`make check-hold-buffers`, `make check-slvt`):
+The release targets of 1.3 are its own, not the specification's. Cell
+area (spares included), power, hold and setup slack are goals in
+signoff/ec_thp.toml, and the project's own scripts hold the hold-buffer
+count and the SLVT share (`make check-hold-buffers`, `make check-slvt`):
+
+| release target | 1.1 | 1.2 (ECO) | 1.3 target | 1.3 |
+|---|---|---|---|---|
+| cell_area_um2, spares included | 7,237.7 | 7,260.1 | at most 7,400 | 7,379.4 (spares 70.3) |
+| power_mw, sustained workload | 49.5 | 49.5 | at most 66.0 | 49.7 |
+| hold slack at SS and FF | +23.3 / +9.9 ps | +22.9 / +10.0 ps | at least +6 ps | +29.1 / +10.0 ps |
+| setup slack at SS | +29.9 ps | +26.2 ps | at least 0 | +63.7 ps |
+| SLVT share, hold buffers | 0.32%, 1,171 | 0.44%, 1,171 | at most 10%, 2,500 | 0.53%, 1,148 |
+| spare gates, flops | none | none | at least 520 gates, 32 clk and 8 hclk flops | 561 gates, 33 clk and 8 hclk flops |
+| farthest logic cell from a spare | n/a | n/a | at most 20 um | 16.2 um |
+| longest clk chain over the mean | 0.07% | 2.40% | at most 1% | 0.15% |
+
+The 1.3 figures come from the release run of commit ec50125
+(runs/release_1_3.rst).
+
+The release targets of 1.1 were its own, not the specification's:
 
 | release target | 1.0 | 1.1 target | 1.1 |
 |---|---|---|---|
@@ -109,8 +151,8 @@ project's own scripts hold the hold-buffer count and the SLVT share
 | power_mw, sustained workload | 67.6 | at most 66.0 | 49.5 |
 | hold slack at SS and FF | +16.7 / +17.4 ps | at least +6 ps | +23.3 / +9.9 ps |
 
-Release 1.2 keeps the 1.1 targets and adds two of its own, on the size of
-the ECO. All five are goals in signoff/ec_thp_clip.toml:
+Release 1.2 kept the 1.1 targets and added two of its own, on the size of
+the ECO, as goals in signoff/ec_thp_clip.toml of commit ed81f11:
 
 | release target | 1.1 | 1.2 target | 1.2 |
 |---|---|---|---|
@@ -156,48 +198,58 @@ faults and the patch check's fault; the review rows C1, C2 and C4 to C15
 (doc/design_review.rst); both configurations signed off from one
 `make signoff`, and the ECO's `--release` run.
 
+Closed for 1.3: the clip counter in the RTL, model and bench, with every
+check of the 1.2 bench kept; the ID 0x4543_0103 from tie-cell pairs, held
+side by side (`make check-id-ties`); review row C3 of 1.2 and the other
+bench cases that 1.2 left open (hresetn in every cycle of a TAPk, BW and
+CLIP_COUNT read, a clear landing as the count stops, CLIP_CLEAR on the
+first transfer after `rst_n`, clipping in the resets runs at three seeds);
+the spare cells and their own check (`make check-spares`); eight chains,
+balanced (`make check-chains`); one routed repair loop for both ECO
+scripts, byte for byte the same layouts as before on the 1.1 and 1.2
+inputs; the cause of 1.2's drop in shift-mode setup (runs/release_1_3.rst);
+the review rows B1 to B18 as doc/design_review.rst closes them.
+
 Open, and known limits:
 
-- Review row C3: no bench case puts `hresetn` inside the wait states of a
-  CLIP_COUNT read (nor of a TAPk or BW read). Only the `extremes` run
-  makes samples clip, and a clear landing as the count reaches 65,535 is
-  not driven.
-- The ECO moved the longest scan chain from 576 to 592 flops, and chains
-  2 and 3 changed their inversion (doc/integration.rst).
-
+- No metal-only ECO has used a spare cell yet. A used spare will fail
+  `make check-spares`, and a spare flop linked into a chain will fail
+  `make check-scan`, until the checks are given a list of used spares
+  (review row B12).
+- A spare gate on a setup path cost 22 to 91 ps at SS in the trial. The
+  routed ECO keeps 60 ps wherever routing left it, but paths that routing
+  left under 60 ps have less room (review row B7).
+- The bench never exercises the readback guard `rb_live` of `cfg_cdc`, so
+  a fault there would go unseen. The clear at the count's stop is driven
+  in one run only, and `hresetn` over reads only at its minimum length
+  (doc/verification.rst).
+- Release 1.2 was not built again beside the 1.3 lock (its own commit
+  stays ed81f11).
 - The SRAM timing and power are estimates from a typical-only view.
-- Four mutants survive the locked bench, since no port shows them, one of
-  them the always-open SRAM read gate, which only power shows. Each is
-  caught by a unit bench of its own module (`make check-unit`), and each
-  is planted as a `[[fault]]` (doc/verification.rst).
-- The drc check has drawn 153 of the die's 221 windows of the 1.1 layout
-  over fourteen runs. The 68 that no run drew lie in the sparse north and
-  south strips (runs/release_1_1.rst).
+- Four mutants survive the bench, since no port shows them, one of them
+  the always-open SRAM read gate, which only power shows. Each is caught by
+  a unit bench of its own module (`make check-unit`), and each is planted
+  as a `[[fault]]` (doc/verification.rst).
+- The drc check draws some of the die's windows in each run. On 1.1, 68 of
+  221 windows had never been drawn (runs/release_1_1.rst).
 - There is no at-speed capture mode.
-- Setup slack at SS is now +29.9 ps, where 1.0 kept +107 ps: the routed ECO
-  spends the rest on LVT cells, down to its 30 ps floor. `pcs_*` input
-  setup at SS is 129 ps (1.0 253 ps), because the port buffers now stand
-  beside their pins.
 
 ## Hand-off
 
-`make views` writes the views of 1.1 for the top level into `build/flow/views`,
-and `make eco-views` those of 1.2 into `build/eco_clip/views`:
+`make views` writes the views for the top level into `build/flow/views`:
 GDS, LEF, SS and FF timing models, the scan-inserted netlist, SPEF and the
-SDC of each mode, and checks them against each other and the routed block
-(`make check-views`, `make eco-check-views`). The LEF and both timing
-models are also committed in `views/` (1.2's models in `views/clip_count`;
-its LEF is 1.1's), and sign-off compares them with the ones it builds.
-doc/integration.rst tells how the block is placed, powered, clocked and
-tested.
+SDC of each mode, and `make check-views` checks them against each other and
+the routed block. The LEF and both timing models are also committed in
+`views/`, and sign-off compares them with the ones it builds. The LEF is
+1.1's. doc/integration.rst tells how the block is placed, powered, clocked
+and tested.
 
 ## Repository
 
 Repository layout: `rtl/` (the design, one module per file), `model/` (the
 reference model), `tb/` (the testbench and the SRAM model), `constraints/`
 and `flow/` (constraints by mode, the flow settings and its Tcl hooks),
-`eco/` (the patches of a functional ECO), `scripts/` (the project's own
-checks and the ECO's tools), `signoff/` (the sign-off configurations and
+`scripts/` (the project's own checks and the ECO tools), `signoff/` (the sign-off configurations and
 open items), `doc/` (the specification, the interface,
 the review table, verification and integration notes) and `runs/` (the run table and records).
 
@@ -214,17 +266,14 @@ The test command, which CI runs, is
     make ci
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` of
-signoff/ec_thp.toml and, on the patched sources, of
-signoff/ec_thp_clip.toml, side by side; the unit benches on both
-(`make check-unit eco-check-unit`); the flow through global placement with
-its checks, `signoff run --early` on the placed database, and the floorplan
-check. `make signoff` builds the whole flow to GDS with the routed ECO,
-runs the project's own checks (clock insertion and skew, signal layers,
-SLVT share, hold buffers, scan shift, the four-state reset simulation and
-the unit benches), writes and checks the views, then runs the clip ECO on
-that layout with the same checks and the patch check (`make eco-flow
-eco-check-final eco-views eco-check-views`), and signs off both
-configurations. It took 2 h 45 min on 8 threads in the release run and
-runs outside CI. `make measure` then groups the power and the hold
-buffers of the layout and compares the flow's hold figures with sign-off's. doc/verification.rst lists the bench runs
-and the limits of the checks.
+signoff/ec_thp.toml, the unit benches and the four-state reset simulation
+(`make check-unit check-4state`), then the flow through global placement
+with its checks, `signoff run --early` on the placed database, and the
+floorplan check. `make signoff` builds the whole flow to GDS, runs the
+project's own checks (clock insertion and skew, signal layers, SLVT share,
+hold buffers, scan shift, chain balance, spare cells, ID tie cells, the
+four-state reset simulation and the unit benches), writes and checks the
+views, and signs off. It took 2 h 6 min on 8 threads in the release run and
+runs outside CI. `make measure` then groups the power and the hold buffers
+of the layout and compares the flow's hold figures with sign-off's.
+doc/verification.rst lists the bench runs and the limits of the checks.
