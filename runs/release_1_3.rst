@@ -56,7 +56,8 @@ the figures below hold for both. ``signoff run signoff/ec_thp.toml
 --release`` with the files of the release commit, run on the rehearsal's
 copy of that layout, ended in ``SIGNOFF PASS ec_thp: 31 passed``, with the
 26 faults (the scan chain cut among them) caught. The same run on the
-release build started when its ``make signoff`` ended.
+release build, started when its ``make signoff`` ended, also ended in
+``SIGNOFF PASS ec_thp: 31 passed``.
 
 Figures
 -------

@@ -89,6 +89,6 @@ committed rows.
 
 (16) func at FF. One ``make signoff`` from a fresh clone of commit ec50125,
 SIGNOFF PASS with 31 checks. Its ``6_final.def`` equals the rehearsal's.
-``--release`` with the same files passed on the rehearsal's copy of the
-layout.
+``--release`` on the same layout passed, as it had on the rehearsal's
+copy.
 

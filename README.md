@@ -49,9 +49,10 @@ island) stand on a grid over the core, so that the next fix can be a metal-only 
 are stitched again by the flow, and the routed repair loop is shared by the
 base's ECO and the functional ECO's scripts. From a fresh clone of
 ec50125 beside the lock, one `make signoff` ended in SIGNOFF PASS (31 checks
-passed, `rebuilt`, `faults` and `record` among them). The `--release` run
-of the same commit passed on the rehearsal layout, whose `6_final.def` is
-byte for byte the release run's (runs/release_1_3.rst). The
+passed, `rebuilt`, `faults` and `record` among them). `signoff run
+signoff/ec_thp.toml --release` on the same layout then passed too, as it
+had on the rehearsal layout, whose `6_final.def` is byte for byte the
+release run's (runs/release_1_3.rst). The
 plan's release 1.3 section gives the spare plan and how a bit of the ID is
 changed.
 
