@@ -1,8 +1,12 @@
 #!/usr/bin/env python3
 """Scan chain lengths and clocks, traced in a final netlist.
 
-usage: scripts/check_chains.py NETLIST.v
+usage: [USED_SPARES=LIST] scripts/check_chains.py NETLIST.v
+
+Spare flops (spare_*) stand outside the chains, except those that the
+used-spares list of a metal-only ECO names. These must stand in a chain.
 """
+import os
 import re
 import sys
 
@@ -34,6 +38,33 @@ def read_netlist(path):
     return cells
 
 
+def read_used(path):
+    """cell: use, from a tab-separated list whose first line is cell<TAB>use"""
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        fail(f'cannot read the used-spares list {path}: {error}')
+    used = {}
+    header = False
+    for number, line in enumerate(lines, 1):
+        if not line or line.startswith('#'):
+            continue
+        fields = line.split('\t')
+        if not header:
+            if fields != ['cell', 'use']:
+                fail(f'{path} line {number} is not the header cell<TAB>use')
+            header = True
+            continue
+        if len(fields) != 2 or not re.fullmatch(r'\S+', fields[0]) or not fields[1].strip():
+            fail(f'{path} line {number} is not cell<TAB>use: {line}')
+        if fields[0] in used:
+            fail(f'{path} lists {fields[0]} twice')
+        used[fields[0]] = fields[1]
+    if not header:
+        fail(f'{path} has no header line cell<TAB>use')
+    return used
+
+
 def is_buffer(master):
     return re.match(r'^(BUF|HB)\w*_ASAP7', master) is not None
 
@@ -42,6 +73,18 @@ def main():
     if len(sys.argv) != 2:
         fail('usage: check_chains.py NETLIST.v')
     cells = read_netlist(sys.argv[1])
+
+    # used spares
+    used = {}
+    path = os.environ.get('USED_SPARES')
+    if path is not None:
+        used = read_used(path)
+        print(f'chains: {len(used)} used spares in {path}')
+        for name in used:
+            if not name.startswith('spare_'):
+                fail(f'{name} of the used-spares list is not a spare cell')
+            if name not in cells:
+                fail(f'{name} of the used-spares list is not in the netlist')
 
     # loads and drivers of each net
     loads = {}
@@ -84,6 +127,7 @@ def main():
 
     lengths = []
     clocks = []
+    chained = {}
     for chain in range(CHAINS):
         net = f'scan_chain{chain}_in'
         if net not in loads:
@@ -101,6 +145,7 @@ def main():
                 fail(f'chain {chain} loops at {flop}')
             seen.add(flop)
             flops.append(flop)
+            chained[flop] = chain
             net = cells[flop][1].get('QN')
         ports = {clock_port(flop) for flop in flops}
         if None in ports:
@@ -108,6 +153,19 @@ def main():
         lengths.append(len(flops))
         clocks.append(ports)
         print(f'chains: chain {chain}, {len(flops)} flops on {", ".join(sorted(ports))}')
+
+    # spare flops
+    for flop, chain in chained.items():
+        if flop.startswith('spare_') and flop not in used:
+            fail(f'chain {chain} holds {flop}, a spare flop that no used-spares list names')
+    listed_flops = sorted(name for name in used if cells[name][0].startswith('SDF'))
+    for flop in listed_flops:
+        if flop not in chained:
+            fail(f'{flop} is listed as used but stands in no chain')
+        print(f'chains: used spare {flop} in chain {chained[flop]}')
+    outside = [name for name, (master, pins) in cells.items()
+               if name.startswith('spare_') and master.startswith('SDF') and name not in chained]
+    print(f'chains: {len(outside)} spare flops outside the chains')
 
     for chain in range(CHAINS):
         wanted = {'hclk'} if chain == HCLK_CHAIN else {'clk'}

@@ -1,5 +1,6 @@
 # ID tie cells on one database
-# openroad -exit -no_init scripts/check_id_ties.tcl, with ODB set
+# openroad -exit -no_init scripts/check_id_ties.tcl, with ODB set, and SRC (a folder
+# holding rtl/ec_thp_pkg.sv, the repository by default) for the expected ID
 
 proc fail {message} {
   puts "FAIL id ties: $message"
@@ -15,7 +16,15 @@ set block [[$db getChip] getBlock]
 puts "id ties: read $::env(ODB)"
 
 # the low byte that the RTL gives
-set package [file join [file dirname [info script]] .. rtl ec_thp_pkg.sv]
+set source [file normalize [file join [file dirname [info script]] ..]]
+if {[info exists ::env(SRC)]} {
+  set source $::env(SRC)
+}
+set package [file join $source rtl ec_thp_pkg.sv]
+if {![file exists $package]} {
+  fail "no package $package"
+}
+puts "id ties: expected ID from $package"
 set file [open $package]
 set text [read $file]
 close $file

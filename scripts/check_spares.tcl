@@ -2,6 +2,8 @@
 # ODB=DATABASE [PLACED_ODB=DATABASE] [STAGE=placed] openroad -exit -no_init -no_splash scripts/check_spares.tcl
 # PLACED_ODB is the same layout at placement: no spare may have moved or changed master since.
 # STAGE=placed judges a layout before detailed routing, whose tie nets have no wires yet.
+# USED_SPARES names the list of spares that a metal-only ECO has taken into use, one
+# cell<TAB>use row each. A listed spare must be off every tie net and drive a load.
 
 set reach 20.0
 set gate_share 0.01
@@ -55,6 +57,50 @@ proc overlaps {first second} {
   lassign $first a_x_min a_y_min a_x_max a_y_max
   lassign $second b_x_min b_y_min b_x_max b_y_max
   return [expr {$a_x_min < $b_x_max && $b_x_min < $a_x_max && $a_y_min < $b_y_max && $b_y_min < $a_y_max}]
+}
+
+# used-spares list: cell name to its use
+proc read_used {path} {
+  if {![file exists $path]} {
+    error "no used-spares list $path"
+  }
+  set file [open $path]
+  set lines [split [read $file] \n]
+  close $file
+  set used [dict create]
+  set header 0
+  set number 0
+  foreach line $lines {
+    incr number
+    set line [string trimright $line \r]
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    set fields [split $line \t]
+    if {!$header} {
+      if {$fields ne {cell use}} {
+        error "$path line $number is not the header cell<TAB>use"
+      }
+      set header 1
+      continue
+    }
+    lassign $fields name use
+    if {[llength $fields] != 2 || ![regexp {^\S+$} $name] || [string trim $use] eq ""} {
+      error "$path line $number is not cell<TAB>use: $line"
+    }
+    if {[dict exists $used $name]} {
+      error "$path lists $name twice"
+    }
+    dict set used $name $use
+  }
+  if {!$header} {
+    error "$path has no header line cell<TAB>use"
+  }
+  return $used
+}
+
+proc is_tie {inst} {
+  return [regexp {^TIE(HI|LO)} [[$inst getMaster] getName]]
 }
 
 proc is_buffer {inst} {
@@ -115,6 +161,25 @@ proc check {} {
   set block [read_block $::env(ODB)]
   set ::dbu [$block getDbUnitsPerMicron]
   puts "spares: read $::env(ODB) at stage $stage"
+
+  # A used spare must not have moved, so the list is judged only against
+  # the placed layout.
+  set used [dict create]
+  set listed [info exists ::env(USED_SPARES)]
+  if {$listed} {
+    if {![info exists ::env(PLACED_ODB)]} {
+      error "USED_SPARES needs PLACED_ODB, the layout at placement"
+    }
+    set used [read_used $::env(USED_SPARES)]
+    puts "spares: read [dict size $used] used spares from $::env(USED_SPARES)"
+    dict for {name use} $used {
+      if {![string match spare_* $name]} {
+        fail "$name of the used-spares list is not a spare cell"
+      } elseif {[$block findInst $name] eq "NULL"} {
+        fail "$name of the used-spares list is not in the layout"
+      }
+    }
+  }
 
   # spares and logic cells
   # A logic cell is a standard cell other than a buffer, a hold buffer, a
@@ -348,6 +413,41 @@ proc check {} {
       incr held_flops
     }
 
+    if {[dict exists $used $name]} {
+      if {$kind eq "tie"} {
+        fail "$name is a tie cell, which the used-spares list can't name"
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal]} {
+          set driver [expr {$net eq "NULL" ? "NULL" : [driver_of $net]}]
+          if {$net eq "NULL"} {
+            fail "$name/$pin is open, and $name is listed as used"
+          } elseif {$driver ne "NULL" && [is_tie [$driver getInst]]} {
+            fail "$name/$pin is still on tie net [$net getName], and $name is listed as used"
+          } elseif {$driver eq "NULL" && ![llength [$net getBTerms]]} {
+            fail "$name/$pin is on net [$net getName], which nothing drives"
+          }
+        } elseif {[$iterm isOutputSignal]} {
+          if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+            fail "$name/$pin drives no load, and $name is listed as used"
+          }
+        }
+      }
+      # A used flop may sit behind a clock gate, but must still be clocked.
+      if {$kind eq "flop"} {
+        lassign [clock_source [$inst findITerm CLK]] port gated
+        if {$port ni {clk hclk}} {
+          fail "$name is clocked by no clock port"
+          continue
+        }
+        dict lappend flop_clocks $port $inst
+      }
+      continue
+    }
+
     set tied {}
     foreach iterm [$inst getITerms] {
       set pin [[$iterm getMTerm] getName]
@@ -441,6 +541,40 @@ proc check {} {
   }
   if {$beside < $hclk_flops_min} {
     fail "$beside spare flops on hclk beside the register file and the crossing, $hclk_flops_min needed"
+  }
+
+  # used and left, by island
+  if {$listed} {
+    set totals [dict create gate,used 0 gate,left 0 flop,used 0 flop,left 0]
+    foreach island [lsort -integer [dict keys $islands]] {
+      set tally [dict create gate,used 0 gate,left 0 flop,used 0 flop,left 0]
+      set names {}
+      foreach inst [dict get $islands $island] {
+        set name [$inst getName]
+        set kind [dict get $kinds $name]
+        if {$kind eq "tie"} {
+          continue
+        }
+        if {[dict exists $used $name]} {
+          dict incr tally $kind,used
+          lappend names $name
+        } else {
+          dict incr tally $kind,left
+        }
+      }
+      dict for {key count} $tally {
+        dict incr totals $key $count
+      }
+      puts [format "spares: island %2d, gates left %2d of %2d, flops left %d of %d, used: %s" $island \
+        [dict get $tally gate,left] [expr {[dict get $tally gate,left] + [dict get $tally gate,used]}] \
+        [dict get $tally flop,left] [expr {[dict get $tally flop,left] + [dict get $tally flop,used]}] \
+        [expr {[llength $names] ? [join [lsort $names]] : "none"}]]
+    }
+    set used_count [expr {[dict get $totals gate,used] + [dict get $totals flop,used]}]
+    puts [format "spares: used %d (gates %d, flops %d), unused %d (gates %d, flops %d)" \
+      $used_count [dict get $totals gate,used] [dict get $totals flop,used] \
+      [expr {[dict get $totals gate,left] + [dict get $totals flop,left]}] \
+      [dict get $totals gate,left] [dict get $totals flop,left]]
   }
 
   # rows and sites
@@ -590,6 +724,10 @@ proc check {} {
   set ::summary [format "%d gates (%.2f%% of %d logic cells), %d flops (%d clk, %d hclk), %.2f um2, %d islands, farthest logic cell %.2f um" \
     $gates [expr {100.0 * $gates / [llength $logic]}] [llength $logic] [dict get $counts flop] $clk_count $hclk_count \
     $area [dict size $islands] $distance]
+  if {$listed} {
+    append ::summary [format ", used %d, unused %d gates and %d flops" $used_count \
+      [dict get $totals gate,left] [dict get $totals flop,left]]
+  }
 }
 
 if {[catch check message]} {

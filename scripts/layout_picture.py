@@ -1,5 +1,6 @@
-# Picture of a placed database: openroad -python -exit scripts/layout_picture.py DB PNG [WIDTH [PREFIXES]]
-# Cells whose names start with one of the comma-separated PREFIXES are drawn in red on top.
+# Picture of a placed database: openroad -python -exit scripts/layout_picture.py DB PNG [WIDTH [PREFIXES [NETS]]]
+# Cells whose names start with one of the comma-separated PREFIXES are drawn in red on top,
+# and the wires of the nets listed in the file NETS in purple over everything.
 import sys
 
 import klayout.db as kdb
@@ -8,7 +9,8 @@ import odb
 
 source, picture = sys.argv[1], sys.argv[2]
 width = int(sys.argv[3]) if len(sys.argv) > 3 else 900
-marked = tuple(sys.argv[4].split(",")) if len(sys.argv) > 4 else ()
+marked = tuple(sys.argv[4].split(",")) if len(sys.argv) > 4 and sys.argv[4] else ()
+net_file = sys.argv[5] if len(sys.argv) > 5 else None
 
 database = odb.dbDatabase.create()
 odb.read_db(database, source)
@@ -28,6 +30,7 @@ styles = {
     "blockage": (6, 0xd04040, 0xd04040),
     "pin": (7, 0x202020, 0x202020),
     "marked": (8, 0xe02020, 0xe02020),
+    "wire": (9, 0x9020c0, 0x9020c0),
 }
 layers = {name: layout.layer(number, 0) for name, (number, _, _) in styles.items()}
 
@@ -38,10 +41,14 @@ def add(kind, box):
 
 add("outline", block.getDieArea())
 add("outline", block.getCoreArea())
+# marked cells and wires would be under a pixel, so they are widened
+widen = block.getDbUnitsPerMicron() // 4
 for inst in block.getInsts():
     master = inst.getMaster()
     if marked and inst.getName().startswith(marked):
-        add("marked", inst.getBBox())
+        box = inst.getBBox()
+        top.shapes(layers["marked"]).insert(
+            kdb.Box(box.xMin() - 4 * widen, box.yMin() - 4 * widen, box.xMax() + 4 * widen, box.yMax() + 4 * widen))
     elif master.isBlock():
         add("sram", inst.getBBox())
     elif master.getType() in ("CORE_WELLTAP", "ENDCAP", "CORE_SPACER"):
@@ -63,6 +70,24 @@ for bterm in block.getBTerms():
         size = block.getDbUnitsPerMicron() // 2
         x, y = (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2
         top.shapes(layers["pin"]).insert(kdb.Box(x - size, y - size, x + size, y + size))
+
+if net_file:
+    with open(net_file) as handle:
+        for name in handle.read().split():
+            net = block.findNet(name)
+            if net is None:
+                sys.exit(f"layout picture: no net {name}")
+            if net.getWire() is None:
+                continue
+            paths = odb.dbWirePathItr()
+            paths.begin(net.getWire())
+            path = odb.dbWirePath()
+            shape = odb.dbWirePathShape()
+            while paths.getNextPath(path):
+                while paths.getNextShape(shape):
+                    box = shape.shape
+                    top.shapes(layers["wire"]).insert(
+                        kdb.Box(box.xMin() - widen, box.yMin() - widen, box.xMax() + widen, box.yMax() + widen))
 
 view = klay.LayoutView()
 view.set_config("background-color", "#ffffff")

@@ -1,6 +1,7 @@
 #!/bin/bash
-# Shift through every scan chain of a netlist: scripts/scan_shift.sh NETLIST.v [case.sed]
-# A sed case is applied to a copy of the netlist in build/checks/scan.
+# Shift through every scan chain of a netlist: [USED_SPARES=LIST] scripts/scan_shift.sh NETLIST.v [case.sed]
+# A sed case is applied to a copy of the netlist in build/checks/scan. A spare flop that
+# the used-spares list of an ECO names counts as a scan flop.
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -30,12 +31,39 @@ if [ $# -ge 2 ]; then
   cmp -s "$1" "$netlist" && fail "case $2 changed nothing"
   echo "scan: case $2 applied to the copy in $netlist"
 fi
-# Spare flops stand outside the chains, with their scan inputs tied.
+# used spares
+used_flops=0
+if [ -n "${USED_SPARES:-}" ]; then
+  [ -f "$USED_SPARES" ] || fail "no used-spares list $USED_SPARES"
+  used=$(awk -F'\t' '
+    function bad(message) { print FILENAME " " message; failed = 1; exit 1 }
+    /^#/ || /^$/ { next }
+    !header {
+      if (NF != 2 || $1 != "cell" || $2 != "use") bad("line " NR " is not the header cell<TAB>use")
+      header = 1; next
+    }
+    NF != 2 || $1 !~ /^[^ ]+$/ || $2 !~ /[^ ]/ { bad("line " NR " is not cell<TAB>use: " $0) }
+    $1 in seen { bad("lists " $1 " twice") }
+    { seen[$1] = 1; print $1 }
+    END { if (!failed && !header) bad("has no header line cell<TAB>use") }
+  ' "$USED_SPARES") || fail "$(echo "$used" | tail -1)"
+  for name in $used; do
+    [[ $name == spare_* ]] || fail "$name of the used-spares list is not a spare cell"
+    grep -qE "^\s*\w+\s+$name\s*\(" "$netlist" || fail "$name of the used-spares list is not in the netlist"
+    if grep -qE "^\s*SDF[HL]x[0-9]_ASAP7_75t_(L|R|SL)\s+$name\s*\(" "$netlist"; then
+      used_flops=$((used_flops + 1))
+    fi
+  done
+  echo "scan: $(echo $used | wc -w) used spares in $USED_SPARES, $used_flops of them flops"
+fi
+
+# Spare flops stand outside the chains, with their scan inputs tied, unless
+# the list names them.
 all_flops=$(grep -cE '^\s*SDF[HL]x[0-9]_ASAP7_75t_(L|R|SL)\s' "$netlist")
 spare_flops=$(grep -cE '^\s*SDF[HL]x[0-9]_ASAP7_75t_(L|R|SL)\s+spare_' "$netlist")
-scan_flops=$((all_flops - spare_flops))
+scan_flops=$((all_flops - spare_flops + used_flops))
 [ "$scan_flops" -gt 0 ] || fail "no SDFH or SDFL cells, the netlist has no scan"
-echo "scan: $scan_flops scan flops, and $spare_flops spare flops outside the chains"
+echo "scan: $scan_flops scan flops, $used_flops of them used spares, and $((spare_flops - used_flops)) spare flops outside the chains"
 
 # cell models from the slow Liberty of the three flavours
 libs=$(ls "$lib_dir"/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_{LVT,RVT,SLVT}_SS_* 2>/dev/null)
@@ -87,7 +115,10 @@ broken=$(sed -nE 's/^scan: ([0-9]+) of 8 chains broken/\1/p' "$work/sim.log")
 
 # every scan flop is on a chain
 shifted=$(sed -nE 's/^scan: ([0-9]+) flops shifted in all/\1/p' "$work/sim.log")
-if [ "$shifted" != "$scan_flops" ]; then
-  fail "the chains hold $shifted flops, the netlist $scan_flops"
+[ -n "$shifted" ] || fail "no flop count in the log"
+if [ "$shifted" -gt "$scan_flops" ]; then
+  fail "the chains hold $shifted flops, the netlist $scan_flops, so a spare flop that no list names may stand in a chain"
+elif [ "$shifted" -lt "$scan_flops" ]; then
+  fail "the chains hold $shifted flops, the netlist $scan_flops, so a scan flop or a listed spare flop stands outside them"
 fi
 echo "PASS scan: $scan_flops flops in 8 chains"
