@@ -905,3 +905,293 @@ C3   closed  The resets runs cut TAPk, BW and CLIP_COUNT reads with
              ``hresetn`` in each of their cycles (row C3 of release 1.2).
 C15  closed  ``ADDR_BW`` is removed (B3).
 ==== ======= ==============================================================
+
+Metal-only ECO of release 1.4
+-----------------------------
+
+Release 1.4 adds CLIP_LOST (CLIP_COUNT[16]) and the ID 0x4543_0104 of
+revision 1.4 to the routed 1.3 block, with five spares from islands 18 and
+31, three ID bits moved to the other cell of their tie pairs and 21 nets
+routed again, as the release 1.4 section of the ec_thp plan sets out. The
+reader had no part in the change. We read the RTL patch, the spare table,
+the scripts and the Makefile targets, evaluated the netlists of 1.3 and of
+the ECO against the RTL and the specification's formula, and compared the
+two DEFs net by net. We also read the routing trials (``--only routing``),
+the ECO's own checks, and a sign-off run of the present layout that left
+out the lock, design, bench, coverage, mutants, gate-level simulation,
+rebuilt views, levels, faults and record checks (the working run below).
+The faults check ran on its own on the same layout. Timing through the
+changed nets comes from scripts/measure/eco_paths.tcl on the working run
+and on the 1.3 release run, in func and shift at SS and FF.
+
+==== ============================================== ======== ============================================== ====================================
+id   failing case or question                       severity fix or answer                                  closed by
+==== ============================================== ======== ============================================== ====================================
+D1   Do the five spares make the flag and bit 16 of none     Yes. From the Liberty functions (SDFHx1 puts   cone evaluation of both final
+     the readback word as revision 1.4 defines               !(SE ? SI : D) on QN, OA21 is (A1 + A2) B,     netlists with the kit's Liberty
+     them? Each term is a net of the 1.3 layout,             AOI22 is !(A1 A2 + B1 B2) and AO21 is A1 A2 +  functions, exhaustive and
+     and SDFHx1 has only QN.                                 B) the table gives keep = !clear & lost, next  three-valued (the evaluation scripts
+                                                             = (keep | carry) & run, read = !x & lost and   are not kept in the repository), and
+                                                             bit 16 = read | old, with lost = !QN. We       sign-off's equiv and rtl (D5)
+                                                             evaluated each term over every value of the
+                                                             registers behind it in the 1.3 netlist, taking
+                                                             a register's value as the inverse of its QN.
+                                                             ``_025232_`` equals clip_sum[16] in all
+                                                             2,097,152 states of its 21 registers (28 of
+                                                             them give 1). ``net4485`` equals cfg_req_clk &
+                                                             !cfg_ack & hold_clip_clear, ``net4813`` equals
+                                                             test_mode ? rst_n : the reset synchroniser's
+                                                             held flop, ``_017192_`` equals !(rb_capture &
+                                                             rb_index == 37) and ``net6198`` equals
+                                                             scan_en. On the ECO netlist the D cone of the
+                                                             spare flop equals the RTL next state in all
+                                                             33,554,432 states of its 25 leaves, which
+                                                             include rst_n, test_mode, a landing clear and
+                                                             the three examples of the specification. Bit
+                                                             16's D equals ``_004603_`` | (capture of index
+                                                             37 & lost) over its 11 leaves. With the 38
+                                                             accumulator and hold registers behind it left
+                                                             unknown, ``_004603_`` is 0 in every state that
+                                                             captures index 37 and equals rb_hold[16] in
+                                                             every state without a capture, on 1.3 and on
+                                                             the ECO. The two final netlists differ in
+                                                             exactly 28 pins, which are the spare table and
+                                                             the six ID loads.
+D2   Setup and hold of the chosen spares at SS and  none     Met, with figures in the table below. The      scripts/measure/eco_paths.tcl on the
+     FF, on the new paths and through the nets that          worst new path is bit 16 of the readback word  working run and the 1.3 release run,
+     took new loads, against the release targets             at +69.9 ps of setup at SS. 1.3 had +113.5 ps  and the working run's slack check
+     (setup at least 0, hold at least +6 ps).                into the same D pin, so the AO21 and its 7.7
+                                                             um of wire cost 43.6 ps. The flag's own D
+                                                             keeps +770.1 ps. The nets that took loads lose
+                                                             at most 23.9 ps (``_025232_`` and ``net4485``
+                                                             share the worst count path, +752.2 to +728.3
+                                                             ps). Every new path keeps at least +13.4 ps of
+                                                             hold at FF, which is the spare's SI on the
+                                                             path that ended at clip_count[10] in 1.3. The
+                                                             block's worst setup at SS moves from +63.67 to
+                                                             +63.56 ps and hold at FF stays at +10.0 ps. In
+                                                             shift mode the same count path sets the worst
+                                                             setup at SS, now +728.3 ps against +752.2 ps.
+D3   The flag linked into the chain of              low      The links hold. update_signs[37] to the        open: a ``[[fault]]`` that drops
+     clip_count[10]. Shift timing of the two new             spare's SI keeps +8,953 ps of setup at SS and  spare_i18_flop_0 from the
+     links, chain length and inversion, and whether          +13.4 ps of hold at FF in shift mode, and the  used-spares list for
+     ``make eco-lost-check-scan`` really shifts              spare's QN to clip_count[10]'s SI keeps +9,704 ``make eco-lost-check-scan``, and
+     through the spare.                                      ps and +23.3 ps. The spare and clip_count[10]  chain 4 (579 flops, inverted) in the
+                                                             hang on ``clknet_leaf_124``. Chain 4 grows     integration notes
+                                                             from 578 to 579 flops and now reads inverted,
+                                                             since every SDFH inverts. That is 0.12% over
+                                                             the clk chains' mean of 578.3, where the plan
+                                                             says 0.13%. The shift check measured chain 4
+                                                             at 579 flops, inverted, and
+                                                             ``check_chains.py`` places the spare in chain
+                                                             4. The only change in that chain is the moved
+                                                             SI link, so the pattern passes through the
+                                                             spare. Two gaps remain. Equiv compares with
+                                                             scan_en = 0, so the spare's SE and SI are
+                                                             judged by the shift check alone, and no fault
+                                                             of the ECO shows that check failing on an
+                                                             unlisted spare (chains_spare_unlisted plants
+                                                             it for check-chains only). The integration
+                                                             notes still give the 1.3 chains.
+D4   Routing with M6 to M9 and V5 to V9 held. Is    medium   The result is sound, and the method has one    open: a routing of the same change
+     the scratch DEF of special wires sound, can a           flaw. We compared the DEF of 1.3 with the      with the patches held, read by
+     held layer change, are the keep-outs and                ECO's net by net. The other 57,177 nets keep   sign-off's routing check in its own
+     ``_016107_`` justified, and does the splice             their routing text exactly, the supply nets    output folder
+     copy exactly what was routed?                           are equal, and each of the 21 listed nets
+                                                             carries exactly its routing from
+                                                             ``eco_routed.def``. No listed net had a shape
+                                                             above M5 in 1.3 or has one now (M1 to M5,
+                                                             VIA12 to VIA45), and frozen reports 0 changes
+                                                             on M6 to M9 and V5 to V9. The flaw is in the
+                                                             hold phase. ``dbWirePathItr`` returns no patch
+                                                             rectangles, so the 96,763 router patches of
+                                                             39,262 held nets are missing from
+                                                             ``eco_hold.def`` and the router never saw
+                                                             them. The M4 end-of-line finding at (139.394,
+                                                             70.428) lies 22 nm from an M4 patch of
+                                                             ``_018367_``, so that keep-out answers a
+                                                             hidden patch rather than a rule that the
+                                                             router ignores. The final layout keeps every
+                                                             patch, because the splice writes into the
+                                                             edited database, and sign-off's routing check
+                                                             passes. ``_016107_`` is justified by the M2
+                                                             corner finding at pin A1 of ``_068181_`` in
+                                                             routings 1 and 2, and its hold at FF moves
+                                                             from +94.4 to +95.4 ps. The keep-outs fit this
+                                                             one routing and are listed with their reasons.
+                                                             Fix: write each held net's patches as special
+                                                             boxes too (the Tcl ``dbWireDecoder`` returns
+                                                             them), correct the reason of that keep-out
+                                                             row, and drop the keep-outs that are then not
+                                                             needed.
+D5   Equiv and frozen with a spare as the new       none     No. Equiv compares the final netlist with      the working run's equiv, rtl and
+     register. What does sign-off compare, and               files.synth, the patched RTL synthesised as    frozen checks, and equiv on the
+     could matching registers by name hide a                 the base was, and rtl compares it with the     planted copy in its own output
+     mistake when the register is spare_i18_flop_0?          patched RTL, register by register with scan_en folder
+                                                             = 0. The spare can't match u_cancel.clip_lost
+                                                             by name, so it is paired by function and its
+                                                             next state is then proved, and hrdata[16] is
+                                                             compared as a register of its own. In the
+                                                             working run equiv proved 4,264 of 4,264 next
+                                                             states and 74 of 74 outputs, rtl 4,635 of
+                                                             4,635, and frozen found 0 changes to cells,
+                                                             placement, the clock tree, pins and the held
+                                                             layers, with 21 nets rerouted. We put
+                                                             ``spare_i18_nor2_0/A`` back on the tie in a
+                                                             copy of the ECO database, so that a clear no
+                                                             longer drops the flag, and equiv failed with
+                                                             "1 of 4262 registers' next states differ from
+                                                             the synthesised netlist:
+                                                             u_ahb_regs.hrdata[16]", leaving the spare and
+                                                             rb_data_hclk[16] without a partner. Neither
+                                                             check judges the RTL patch against the
+                                                             specification, since both compare with it.
+                                                             That is left to the bench (D7) and to D1.
+D6   ID 0x4543_0104 by moving bits 0 to 2 to the    low      The move is right. Bits 0 and 1 take their two ``check_id_ties.tcl`` on both
+     other cell of their tie pairs.                          loads each (``_068204_/A1`` and                layouts. Open until the script holds
+                                                             ``_068443_/B``, ``_068181_/A1`` and            the left net and all six nets read
+                                                             ``_068292_/A2``) to u_low, and bit 2 takes     dont_touch in the ECO database
+                                                             ``_068151_/B2`` and ``_068318_/A1`` to u_high.
+                                                             No other pin changed.
+                                                             ``make eco-lost-check-id-ties`` reads 0x04 on
+                                                             the ECO, and the same script reads 0x03 on 1.3
+                                                             with the locked sources.
+                                                             scripts/eco_id_swap.tcl holds both cells and
+                                                             the net it connects again, but not the net it
+                                                             leaves, so ``g_id[0].high``, ``g_id[1].high``
+                                                             and ``g_id[2].low`` lost dont_touch, where 1.3
+                                                             held all six. Fix: hold ``$from_net`` again in
+                                                             the same loop.
+D7   Is revision 1.4 verified in simulation?        high     No. eco/clip_lost holds only the RTL patch,    open: bench, coverage and mutants of
+                                                             although the plan says that the model and      signoff/ec_thp_clip_lost.toml,
+                                                             bench changes are patches there too. The model ``eco-lost-check-4state`` and
+                                                             still answers ID 0x4543_0103 and has no        ``eco-lost-check-unit``, then a full
+                                                             CLIP_LOST, the bench has no case for the flag, sign-off run
+                                                             and tests/ec_thp_4state_tb.sv expects
+                                                             0x4543_0103. ``make eco-lost-check-4state``
+                                                             therefore fails ("ID is 45430104, 45430103
+                                                             expected"), and that stopped the ECO's checks
+                                                             before ``eco-lost-check-unit``. The working
+                                                             run left out the bench, so its goals check
+                                                             errs on the two bench figures and its verdict
+                                                             is SIGNOFF FAIL. Fix: patch the model (the ID,
+                                                             and the flag by the formula of revision 1.4)
+                                                             and the bench, with cases for 65,534 plus two
+                                                             clipped samples (flag 1), plus one (flag 0), a
+                                                             clear landing with two clipped samples at the
+                                                             stop (count 2, flag 0), rst_n, and hresetn
+                                                             alone (flag kept). The 4-state bench should
+                                                             take the ID from the package.
+D8   Revision 1.4 of the specification is not in    medium   doc/interface.rst, which design.json names as  open: the interface page at revision
+     the project.                                            the specification, still ends at revision 1.3  1.4
+                                                             (no CLIP_LOST, ID 0x4543_0103). Fix: add
+                                                             revision 1.4 there, with the flag's formula,
+                                                             the clear and reset behaviour, the three
+                                                             examples and bits 31 to 17 reading 0.
+D9   Did the DRC deck see the change?               low      Only in part. The working run's deck ran on 45 open: drc runs with ``--seed`` until
+                                                             of the die's 221 windows of about 10 um. By    every window that a listed net
+                                                             the map of scripts/drc_windows.py, counted     crosses has been drawn
+                                                             from 0 at the southwest corner, it drew the
+                                                             windows at column 13 of row 6 and column 12 of
+                                                             row 7, which hold part of the clip counter's
+                                                             nets. It did not draw column 12 of row 6
+                                                             (island 18) or any window of row 11 (island 31
+                                                             and the ID pairs). Sign-off's routing check
+                                                             runs the router's rules over the whole die and
+                                                             passes.
+D10  Text of the plan, the scripts and the run      low      The plan calls the readback register           open: the edits, checked by reading
+     record.                                                 rb_hold[16], while the netlist and spares.tsv
+                                                             name it ``u_cfg_cdc.rb_data_hclk[16]``, and
+                                                             one sentence should say why. Its chain balance
+                                                             should read 0.12% (D3). scripts/eco_spares.tcl
+                                                             says that a net left with one pin is removed
+                                                             from the list, but the code keeps it, routes
+                                                             it and counts it (the three open ID nets are
+                                                             among the 21). The plan gives about 80
+                                                             violations for the non-default-rule trial, the
+                                                             run record 72 after seven iterations. The
+                                                             ``eco-lost-paths`` target measures func only,
+                                                             and the shift figures of D2 and D3 came from a
+                                                             run outside make.
+==== ============================================== ======== ============================================== ====================================
+
+Setup at SS and hold at FF through the changed nets, in ps, func mode
+unless named, from the 1.3 release run and the working run:
+
+============================================== ====== ======== ========
+path or endpoint                               check  1.3      ECO
+============================================== ====== ======== ========
+readback bit 16, into ``rb_data_hclk[16]``     setup  113.5    69.9
+readback bit 16, into ``rb_data_hclk[16]``     hold   39.4     59.4
+flag D, through ``eco_lost_next``              setup           770.1
+flag D, through ``eco_lost_next``              hold            44.3
+``update_signs[37]`` to the spare's SI, shift  hold   13.4     13.4
+spare's QN to ``clip_count[10]`` SI, shift     hold            23.3
+through ``_025232_`` (count path)              setup  752.2    728.3
+through ``net4813``                            setup  760.1    753.6
+through ``_017192_``                           setup  397.6    376.1
+through ``_017192_``                           hold   116.8    125.3
+through ``_016107_``                           hold   94.4     95.4
+worst of the block                             setup  63.67    63.56
+worst of the block                             hold   10.0     10.0
+worst of the block, shift                      setup  752.2    728.3
+============================================== ====== ======== ========
+
+The rows of release 1.3 that this change answers:
+
+==== ======= ==============================================================
+id   status  how it was closed
+==== ======= ==============================================================
+B7   closed  A metal-only fix has now been timed on the routed layout. The
+             ECO's worst new path keeps +69.9 ps of setup at SS and +13.4
+             ps of hold at FF (D2), so the 60 ps floor left room for one
+             spare gate and 7.7 um of wire. A change of the 1.2 size is
+             still untimed.
+B12  closed  The ECO writes its list of used spares, which
+             ``check-spares``, ``check-chains`` and ``check-scan`` read,
+             and the faults spares_used_unlisted, spares_listed_unused and
+             chains_spare_unlisted make check-spares and check-chains fail
+             as planted (faults check, 3 of 3). The fault for check-scan
+             came after the review (D3).
+==== ======= ==============================================================
+
+Not run for this review: the bench, coverage, mutants and gate-level
+simulation of the patched sources, power and IR beyond the working run's
+own checks, the views and their check, and a DRC deck over the ECO's
+windows. The cone evaluation covers the terms and the two D pins that the
+change touches, not the rest of the block, which equiv covers.
+
+How D3 to D10 were answered before the release run, on the same netlist
+change routed again (the final working run):
+
+==== ======= ==============================================================
+id   status  how it was closed
+==== ======= ==============================================================
+D3   closed  ``scan_spare_unlisted`` drops the flag flop from the list and
+             ``make eco-lost-check-scan`` fails ("the chains hold 4248
+             flops, the netlist 4247"), as a fault of the ECO's sign-off.
+             The integration notes give the 1.4 chains (chain 4, 579
+             flops).
+D4   closed  scripts/eco_route.py now adds every held net's patches,
+             read from a DEF of the block (96,675 of them), before it
+             writes the scratch DEF. The keep-outs were then written again
+             from nothing: the first routing broke corner spacing six
+             times, the second once, the third passed sign-off's routing
+             check. No end-of-line finding came back, and no neighbour net
+             had to be routed again, so ``_016107_`` keeps its 1.3 wires
+             and 20 nets are routed.
+D6   closed  scripts/eco_id_swap.tcl holds the net it leaves too.
+D7   closed  eco/clip_lost holds the model and bench patches, and the
+             four-state bench takes the new ID from
+             eco/clip_lost/4state_bench.diff. Bench, coverage and mutants
+             pass in the ECO's sign-off, the three flag faults are caught,
+             and ``make eco-lost-check-4state`` and
+             ``eco-lost-check-unit`` pass (doc/verification.rst, Revision
+             1.4).
+D8   closed  doc/interface.rst has revision 1.4.
+D9   open    The deck still draws part of the die in a run. See
+             runs/eco_clip_lost.rst for the windows drawn.
+D10  closed  The plan names ``u_cfg_cdc.rb_data_hclk[16]``, gives 0.12%
+             and the trial's 72 to 80 violations; the script's comment is
+             mended; ``make eco-lost-paths`` measures func and shift.
+==== ======= ==============================================================

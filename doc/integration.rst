@@ -343,3 +343,48 @@ input hold                  FF     206   -0.7 to 0.3
 clock-to-output             FF     162   1.1 to 1.6
 =========================== ====== ===== ==================================
 
+
+Release 1.4
+-----------
+
+Release 1.4 is the routed 1.3 block with revision 1.4 of the interface,
+changed in metal alone. The outline, pins, placement, clock tree and LEF
+are 1.3's (views/ec_thp.lef is unchanged, byte for byte), and so are every
+cell and every shape on M6 to M9 and V5 to V9. The masks of M1 to M5 and
+V1 to V4 change, so a top that holds the 1.3 GDS must take the 1.4 GDS.
+The timing models of 1.4 are in views/clip_lost.
+
+========== ============ ===================================================
+address    register     change
+========== ============ ===================================================
+0x000      ID           reads 0x4543_0104 (1.3: 0x4543_0103)
+0x194      CLIP_COUNT   bit 16 is CLIP_LOST, set when a clipped sample went
+                        uncounted because the count had stopped, and
+                        cleared with the count by CLIP_CLEAR and ``rst_n``;
+                        bits 31 to 17 still read 0
+========== ============ ===================================================
+
+Software that reads CLIP_COUNT as a 16-bit count must now mask bit 16.
+The flag is a spare flop linked into scan chain 4, which grows to 579
+flops and changes its inversion:
+
+======= ======== ===================================
+chain   clock    flops in 1.4
+======= ======== ===================================
+0 to 6  ``clk``  578, 578, 578, 579, 579, 578, 578
+7       ``hclk`` 200
+======= ======== ===================================
+
+Figures of the ECO layout that the top uses, which are those of 1.3 but
+for the setup slack:
+
+=============================== ============================================
+figure                          1.4 (1.3)
+=============================== ============================================
+power, sustained workload, TT   49.7 mW (49.7 mW)
+static IR drop in the block     1.72% (1.72%)
+clk insertion delay             320 ps at SS, 206 ps at FF (the same)
+port skew                       16.6 ps (16.6 ps)
+setup slack at SS               +63.6 ps (+63.7 ps)
+hold slack at FF                +10.0 ps (+10.0 ps)
+=============================== ============================================

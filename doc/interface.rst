@@ -6,12 +6,14 @@ their echo from the receive samples. This page gives everything that can be
 seen at its ports and registers, in enough detail to verify the block from
 it. The reasons behind the numbers are in the ec_thp plan.
 
-The page covers revisions 1.1, 1.2 and 1.3. Revision 1.2 adds a receive
-clip counter, its clear bit and a new ID. Revision 1.3 is revision 1.2 with
-another ID, whose low byte is built from tie cells. Every other port,
-register and output behaves in 1.2 and 1.3 as in 1.1, cycle for cycle. What
-1.2 adds is marked "1.2" in the tables, holds in 1.3 too, and is given in
-full under Revision 1.2. The 1.3 ID is under Revision 1.3.
+The page covers revisions 1.1 to 1.4. Revision 1.2 adds a receive clip
+counter, its clear bit and a new ID. Revision 1.3 is revision 1.2 with
+another ID, whose low byte is built from tie cells. Revision 1.4 adds a flag
+beside the count, CLIP_LOST, which tells that clipped samples went uncounted
+at the count's stop, and another ID. Every other port, register and output
+behaves in 1.2, 1.3 and 1.4 as in 1.1, cycle for cycle. What a revision
+adds is marked with it in the tables, holds in the later ones too, and is
+given in full under its own heading.
 
 Ports
 -----
@@ -181,7 +183,8 @@ address    name       type reset        fields
 ========== ========== ==== ============ =====================================
 0x000      ID         RO   see fields   block identifier and version,
                                         0x4543_0100 in 1.1, 0x4543_0102 in
-                                        1.2 and 0x4543_0103 in 1.3
+                                        1.2, 0x4543_0103 in 1.3 and
+                                        0x4543_0104 in 1.4
 0x004      CTRL       RW   0            [0] TAP_ADAPT, [1] BW_ADAPT,
                                         [8] TAP_CLEAR (write 1, reads 0),
                                         [9] BW_CLEAR (write 1, reads 0),
@@ -201,7 +204,8 @@ address    name       type reset        fields
                                         k = 0 to 35 (0x100 to 0x18C)
 0x190      BW         RO   (live)       bw_acc, 20 bits sign-extended
 0x194      CLIP_COUNT RO   (live)       1.2: [15:0] clipped samples since
-                                        the last clear, 0 above
+                                        the last clear; 1.4: [16]
+                                        CLIP_LOST; 0 above
 ========== ========== ==== ============ =====================================
 
 In 1.1, CTRL[10] is ignored, and 0x194 is unmapped and reads 0 with no
@@ -412,6 +416,59 @@ later release can change a bit by a metal-only change that moves the bit's
 connection to the other cell of its pair. For example, moving bit 2 to its
 tie-high cell and bits 1 and 0 to their tie-low cells turns 0x03 into 0x04.
 
+Revision 1.4
+------------
+
+CLIP_LOST
+~~~~~~~~~
+
+CLIP_COUNT[16] is CLIP_LOST, a sticky flag that tells that a clipped sample
+went uncounted because the count had stopped. With the notation of the clip
+counter, at every clk edge T
+
+  lost(T) = (C ? 0 : lost(T - 1)) or ((C ? 0 : count(T - 1)) + n(T) > 65535).
+
+The flag rises at the edge at which the sum passes 65,535, so a count that
+reaches exactly 65,535 does not set it. It then stays set until a
+CLIP_CLEAR lands or ``rst_n`` resets the clk domain. Starting with the flag
+at 0:
+
+============ ================= =========== =========
+count before clipped samples n count after CLIP_LOST
+============ ================= =========== =========
+65,533       2                 65,535      0
+65,534       1                 65,535      0
+65,534       2                 65,535      1
+65,535       1                 65,535      1
+65,535       2                 65,535      1
+============ ================= =========== =========
+
+A CLIP_CLEAR clears the flag at the landing edge, together with the count.
+The new count starts from the clipped samples of the landing cycle, and two
+samples cannot pass 65,535, so CLIP_LOST reads 0 after every landing with a
+clear. For example, a clear that lands in a cycle with two clipped samples
+while the count stands at 65,534 or 65,535 gives count 2 and CLIP_LOST 0,
+although without the clear those samples would have been lost.
+
+Resets and reads
+~~~~~~~~~~~~~~~~
+
+``rst_n`` clears CLIP_LOST with the count: both read 0 from the edge E + 2
+that starts the reset, and a loss in the cycle ending at E + 2 does not set
+the flag. ``hresetn`` alone leaves it as it is.
+
+CLIP_LOST is read with the count, from the same clk cycle and through the
+same readback handshake, so a read never pairs a count with the flag of
+another cycle. Bits 31 to 17 read 0. The rules for a CLIP_COUNT read under
+Revision 1.2 hold for the whole word: a read that returns 0 because the clk
+domain is not ready, or because of ``rst_n``, returns CLIP_LOST 0 as well.
+
+ID
+~~
+
+The ID is 0x4543_0104. Bit 2 of its low byte is on its tie-high cell and
+bits 1 and 0 on their tie-low cells (see Revision 1.3).
+
 Requests that meet
 ------------------
 
@@ -437,6 +494,17 @@ CLIP_COUNT read or CLIP_CLEAR landing and   the read returns the count before
 an update of the count (1.2)                or after the update; a clear
                                             keeps the clipped samples of the
                                             cycle in which it lands
+CLIP_COUNT read and a loss (1.4)            count and CLIP_LOST both from
+                                            before the loss or both from after
+a loss and a CLIP_CLEAR landing in the      the clear wins: CLIP_LOST is 0 and
+same cycle (1.4)                            the count holds that cycle's
+                                            clipped samples
+a loss in the cycle before a CLIP_CLEAR     CLIP_LOST is 1 for one cycle and 0
+landing (1.4)                               from the landing edge
+a loss and the edge E + 2 of a ``rst_n``    the reset wins: count and
+fall (1.4)                                  CLIP_LOST read 0
+a loss and ``hresetn`` (1.4)                CLIP_LOST is set as without
+                                            ``hresetn``, which never clears it
 =========================================== ==================================
 
 Test ports

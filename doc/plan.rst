@@ -866,3 +866,159 @@ Not run or not covered:
 - The two south corners and the northwest corner hold little logic. The
   six islands there are the nearest island for few standard cells, but
   they are kept, since a fix near the edge ports is as likely as any.
+
+Release 1.4: CLIP_LOST by metal
+-------------------------------
+
+Revision 1.4 of the interface adds CLIP_LOST, bit 16 of CLIP_COUNT, and
+changes the ID to 0x4543_0104. It is built on the routed 1.3 block without
+adding, removing, moving or resizing a cell: five spares from two islands
+make the flag and its readback, and three ID bits move to the other cell of
+their tie pairs. The RTL, model and bench changes are patches in
+``eco/clip_lost``, which ``make`` applies to a copy of the locked sources
+in ``build/eco_lost/src``, and the layout change is ``make eco-lost``.
+
+The flag
+~~~~~~~~
+
+In the RTL the flag is one register beside the count:
+
+.. code-block:: systemverilog
+
+   clip_lost <= (!clip_clear && clip_lost) || clip_sum[16];
+
+``clip_sum[16]`` is the carry out of the count's adder, which is set
+exactly when the sum passes 65,535. The routed 1.3 netlist already has
+every term of the next state as a net, so the patch needs no new compare.
+We found them by evaluating the function of each candidate net over every
+value of its support (21 registers for the carry).
+
+================== =========================================================
+term               net of the 1.3 layout
+================== =========================================================
+clip_sum[16]       ``_025232_`` (NOR2 ``_078483_``), fanout 14, feeds the
+                   count's stop
+clip_clear         ``net4485`` (buffer ``place4497``), fanout 7
+not in reset       ``net4813`` (buffer ``place4825``), the count's own
+                   synchronous reset term, fanout 19
+capture and index  ``_017192_`` (NAND2 ``_069359_``), low when the readback
+37 (CLIP_COUNT)    captures the CLIP_COUNT word, fanout 10
+old bit 16         ``_004603_`` (AOI21 ``_069351_``), the next state of
+                   ``rb_hold[16]``, which reads 0 on a CLIP_COUNT capture;
+                   synthesis names that register
+                   ``u_cfg_cdc.rb_data_hclk[16]``
+================== =========================================================
+
+The spare flop has only QN, so the flag is kept inverted on its output.
+With ``n`` for that output:
+
+- keep = NOR2(clip_clear, n), the old flag when no clear lands;
+- next = OA21(keep, clip_sum[16], not in reset);
+- read = NOR2(_017192_, n), the flag during a CLIP_COUNT capture;
+- bit 16 = AO21(read, read, old bit 16).
+
+An island holds one NOR2, so the second NOR is the island's AOI22 with
+its inputs in pairs, and the AO21 with both AND inputs on ``read`` is an
+OR. The readback terms come from the clip counter's corner of the block,
+while ``rb_hold[16]`` sits 42 um north of it, so the NOR for the readback
+stands in island 18 with the flag, and only its output travels north.
+
+======== ===================== ====================================== ==================
+island   spare                 pins                                   net of the output
+======== ===================== ====================================== ==================
+18       ``spare_i18_flop_0``  D = next, SE = ``net6198``,            ``eco_lost_n``
+         (SDFHx1)              SI = ``_002381_``, CLK unchanged
+18       ``spare_i18_nor2_0``  A = ``net4485``, B = ``eco_lost_n``    ``eco_lost_keep``
+18       ``spare_i18_oa21_0``  A1 = ``eco_lost_keep``,                ``eco_lost_next``
+                               A2 = ``_025232_``, B = ``net4813``
+18       ``spare_i18_aoi22_0`` A1, A2 = ``_017192_``,                 ``eco_lost_read``
+                               B1, B2 = ``eco_lost_n``
+31       ``spare_i31_ao21_0``  A1, A2 = ``eco_lost_read``,            ``eco_lost_word16``,
+                               B = ``_004603_``                       to ``rb_hold[16]``
+                                                                      D
+======== ===================== ====================================== ==================
+
+``eco/clip_lost/spares.tsv`` holds this table as ``scripts/eco_spares.tcl``
+applies it. Island 18 (129.1, 62.4 um) is 7.9 um from the clip counter and
+3.4 um from ``clip_count[10]``, the flop on the same clock leaf whose scan
+input the flag takes, and island 31 (128.8, 110.7 um) is 7.7 um from
+``rb_hold[16]``. Afterwards island 18 has 14 of its 17 gates and no flop
+left, island 31 has 16 gates, and the other 31 islands are untouched.
+
+Scan
+~~~~
+
+The flag is linked into the chain of ``clip_count[10]``, as "Spare flops
+and scan" describes. Its SI takes ``_002381_`` (QN of
+``u_sign_delay.update_signs[37]``, which fed ``clip_count[10]``), its QN
+feeds ``clip_count[10]``'s SI, and SE moves from the tie to ``net6198``,
+the scan enable of that flop. Both flops hang on the clock leaf
+``clknet_leaf_124``, so the new shift path has no skew of its own. Left out
+of the chain, the flag's D, its keep term and its readback would be
+untestable by scan, and a tester could not set or observe it. The link
+costs two pin moves and the scan-enable net, and it makes chain 4 579
+flops long (0.12% over the mean of the clk chains) and changes its
+inversion, which ``make eco-lost-check-scan`` measures by shifting.
+
+ID
+~~
+
+0x03 to 0x04 changes bits 0, 1 and 2. Bits 0 and 1 move their two loads
+from ``u_high`` to ``u_low`` of their pairs and bit 2 from ``u_low`` to
+``u_high``. ``scripts/eco_id_swap.tcl`` does the move, for both
+``scripts/eco_id_byte.tcl`` and the ECO.
+
+Routing with the upper layers held
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The change may alter the masks of M1 to M5 and V1 to V4 only. OpenROAD's
+detailed router rips and moves neighbours of the nets it routes, whatever
+their wire type, so ``scripts/eco_route.py`` routes in a scratch copy
+where it cannot:
+
+1. ``scripts/eco_spares.tcl`` makes the connections on a copy of the routed
+   1.3 database, removes the wires of every net whose pins changed, and
+   writes the list of those nets and the list of used spares.
+2. Every other net becomes a special net, with its shapes as special
+   wires, and the block is written as DEF. The router never rips special
+   wires. The wire path iterator of odb leaves out a wire's patch
+   rectangles (the router's small fills at vias and line ends, 96,675 of
+   them here), so those are read from a DEF of the block and added.
+3. A fresh session reads that DEF, routes the listed nets on M2 to M5 and
+   writes them as DEF. On the flow's routed database the router crashed
+   while writing pin access back (signal 11 in
+   ``updateDbAccessPoints``), which is why it starts from DEF.
+4. The wiring of the listed nets is copied from that DEF into the edited
+   database, whose other wires were never touched, and the flow's report
+   and GDS steps run on the result.
+
+The router keeps the plain spacing to special wires but not their corner
+spacing. The first routing passed the router with no violation and broke
+that rule six times in sign-off's routing check (ten times, three of them
+end-of-line keep-outs, while the patches were still left out). We tried
+doubling the spacing of the routed nets with a non-default rule; the
+router then stalled at 72 to 80 violations next to pins and rails. Small
+obstructions (0.06 um squares) on the layer of each finding, listed with
+their reasons in ``eco/clip_lost/keepouts.tsv``, keep the routed nets away
+from those corners. The second routing left one more finding, and the
+third none. ``eco/clip_lost/reroute.tsv`` can name held nets to route
+again with the change, where no keep-out leaves a pin reachable. It is
+empty in 1.4: with the patches left out, one such net had been needed
+beside ID bit 1.
+
+============================== =============================================
+nets routed again              why
+============================== =============================================
+``eco_lost_*`` (5)             new
+``_002381_``, ``_004603_``,    a pin added or removed
+``_017192_``, ``_025232_``,
+``net4485``, ``net4813``,
+``net6198``
+``spare_i18_low``,             spare inputs taken off the tie
+``spare_i31_low``
+``u_ahb_regs.g_id[0..2].high`` ID bits 0 to 2 (three of these six nets keep
+and ``.low`` (6)               only their tie cell's pin)
+============================== =============================================
+
+That is 20 nets. None of them had a shape on M6 or above in 1.3, and the
+routed ones stay on M2 to M5.

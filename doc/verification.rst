@@ -548,3 +548,75 @@ falls, whose transfer is lost in the reset, is not driven.
 
 Gate-level simulation and sign-off's faults check were not run for this
 change.
+
+Revision 1.4
+------------
+
+Release 1.4 adds CLIP_LOST (CLIP_COUNT[16]) and the ID 0x4543_0104 as a
+metal-only ECO. Its model and bench changes are patches in eco/clip_lost,
+applied with the RTL patch to a copy of the sources in
+``build/eco_lost/src``, and signoff/ec_thp_clip_lost.toml runs the patched
+bench. The patch adds cases and removes none. Sign-off allows twelve runs,
+which the bench already has, so the cases sit at the end of the extremes
+run and of the three resets runs.
+
+The model keeps the flag as a range beside the count, because it can be
+unsure whether a sample clipped, and a read must match the count and the
+flag of the same clk cycle. It also counts each way the flag is set, so
+that the bench can fail a case that was never reached.
+
+=============================== ====================== ========================================================
+case                            runs                   what it checks
+=============================== ====================== ========================================================
+losses at the stop              extremes               three counts from a clear, each read exactly: 65,534
+                                                       plus 2 reads 0x1FFFF; 65,534 plus 1 reads 0xFFFF and one
+                                                       more sample 0x1FFFF; 65,533 plus 2 reads 0xFFFF (the
+                                                       count reaches 65,535 with no loss) and two more 0x1FFFF
+clear in a cycle with a loss    extremes               at the stop with the flag set and clipped traffic
+                                                       running, a CLIP_CLEAR with TAP_CLEAR lands; the flag
+                                                       reads 0 and the count is small
+clear in the cycle after one    extremes               a clipped pair on the FFE port one cycle before the
+                                                       clear lands and none in the landing cycle, placed from
+                                                       the landing delay that the run measures
+``hresetn`` keeps, ``rst_n``    extremes               a 4-cycle ``hresetn`` leaves 0x1FFFF; ``rst_n`` of
+clears                                                 exactly 20 ns in clipped traffic then gives 0
+reads cut by ``hresetn``        resets (3 runs)        ``hresetn`` of 1 to 4 hclk cycles in each of cycles 0 to
+                                                       8 of a CLIP_COUNT read with the flag set, then a read in
+                                                       the first hclk cycle after; the flag still reads 1
+reads cut by ``rst_n``          resets (3 runs)        ``rst_n`` at its minimum length just after a CLIP_COUNT
+                                                       read's address phase; that read returns 0, and a read
+                                                       lands in the first hclk cycle after ``rst_n`` rises
+readback guard ``rb_live``      resets (3 runs)        the ``hresetn`` pulses of 1 to 3 cycles above, shorter
+                                                       than the specified 4, let a cut read's answer arrive
+                                                       after the next read asks; with the guard taken out of
+                                                       ``rb_done``, all three runs fail
+four-state power-up             ``make eco-lost-       ID 0x4543_0104 and CLIP_COUNT, bit 16 included, read
+                                check-4state``         known and 0 after reset (eco/clip_lost/4state_bench.diff
+                                                       sets the new ID in the check's copy of the bench)
+=============================== ====================== ========================================================
+
+Three patches in tests/cases plant a flag bug in the patched copy, and
+each is a ``[[fault]]`` of the bench in signoff/ec_thp_clip_lost.toml:
+``lost_no_clear`` (a clear leaves the flag), ``lost_at_65535`` (the flag
+sets when the count reaches 65,535 exactly) and ``lost_cleared_by_hresetn``
+(which also wires ``hresetn`` into ``cancel_out``, since that module never
+sees it). Run by hand, the first failed extremes with 12 errors, the second
+with 4, and the third extremes and all three resets runs.
+
+The used-spares list has its own faults in the same file. A used spare
+left off the list fails ``make eco-lost-check-spares`` (its output drives
+a net) and so does an unused spare put on it (its input is still on the
+tie). The flag flop left off the list fails ``make eco-lost-check-chains``
+(a spare flop stands in chain 4 that no list names) and ``make
+eco-lost-check-scan`` (the chains hold 4,248 flops, the netlist 4,247).
+
+What the checks leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The readback guard is exercised only below the specified ``hresetn``
+minimum, where it is needed. The clear in the cycle after a loss needs the
+measured landing delay, so it runs at hclk 5.0 ns only, and it comes after
+losses with the flag already set: a flag that first rises one cycle before
+a clear lands is not driven. Sign-off's mutant draw put no mutant in the
+new flag logic or in bit 16 of the readback, so the planted faults stand in
+for mutants there. The four known survivors of 1.1 remain.

@@ -26,6 +26,7 @@ red.
 | 1.1 | e7b2e73 | runs/release_1_1.rst |
 | 1.2 | ed81f11 | runs/eco_clip_count.rst |
 | 1.3 | ec50125 | runs/release_1_3.rst |
+| 1.4 | see runs/eco_clip_lost.rst | runs/eco_clip_lost.rst |
 
 Releases are named by commit. The repository holds no release tags.
 
@@ -37,6 +38,27 @@ empty. `signoff run signoff/ec_thp.toml --release` on the same layout then
 passed too. After 1.1, commit 62e0ff3 was built once more from a fresh
 clone and passed sign-off with the figures, views and record of 1.0
 (runs/release_1_1.rst). The figures below are those of 1.3.
+
+Release 1.4 adds CLIP_LOST (bit 16 of CLIP_COUNT) and the ID 0x4543_0104
+of revision 1.4 of the interface to the routed 1.3 block, in metal alone.
+Five spare cells of islands 18 and 31 make the flag, a spare flop linked
+into scan chain 4, and its readback, and three ID bits move to the other
+cell of their tie pairs. No cell is added, removed, moved or resized, and
+M6 to M9 and V5 to V9 keep every shape of 1.3: 20 nets are routed again on
+M2 to M5 with every other wire held (scripts/eco_spares.tcl,
+scripts/eco_route.py, `make eco-lost`). Its patches are in eco/clip_lost,
+applied to a copy of the locked sources in `build/eco_lost/src`, and its
+sign-off configuration is signoff/ec_thp_clip_lost.toml, with `frozen`
+holding the upper layers and `equiv` against the patched synthesis. The
+plan's release 1.4 section gives the mapping onto the spares and the
+routing method, and runs/eco_clip_lost.rst the runs.
+
+![ECO layout](runs/eco_clip_lost_layout.png)
+
+The picture shows the ECO layout of the working run (drawn by
+scripts/layout_picture.py): the five used spares are red and the 20 nets
+routed again purple, from island 18 beside the clip counter up to island
+31 by `rb_hold[16]` and the ID's tie cells.
 
 Release 1.3 is a new base layout with the function of revision 1.2 and the
 ID 0x4543_0103. It keeps the outline, pins, power grid, floorplan and
@@ -82,9 +104,18 @@ signoff/ec_thp_clip.toml --release` on the same layout passed too
 (runs/eco_clip_count.rst). The ECO's record rows were written by `--record`
 on the rehearsal layout, whose `6_final.def` equals the release run's.
 
-The lock of release 1.3 holds only the specification's limits. A rebuild
-of release 1.0 or 1.2 is judged beside it, so the lock check compares the
-limits alone.
+The lock of release 1.4 holds the specification's limits and the 1.3
+sources (rtl/, tb/, model/, constraints/, flow/, design.json and a
+pending list of the one row `*`), so only a commit with those sources
+passes sign-off's `lock` beside it:
+
+| release | commit | beside the present lock | last built from a fresh clone |
+|---|---|---|---|
+| 1.0 | 62e0ff3 | builds, but `lock` fails (its sources differ) | 2026-12-24, beside a lock of the limits alone (runs/release_1_1.rst) |
+| 1.1 | e7b2e73 | builds, but `lock` fails | 2026-12-24, its release run |
+| 1.2 | ed81f11 | builds, but `lock` fails (it locks the 1.1 sources) | 2026-12-25, its release run beside the lock of the 1.1 sources |
+| 1.3 | ec50125 | yes, its sources are the locked ones | 2026-12-25, its release run; the 1.4 runs build it again |
+| 1.4 | see runs/eco_clip_lost.rst | yes | see runs/eco_clip_lost.rst |
 
 Release 1.1 keeps the outline, pins, power grid and every target of 1.0
 and spends less: each SRAM clock pin is gated by its port's enable, hold is
@@ -122,6 +153,20 @@ utilization.
 | utilization at the floorplan | 46% | 45.99% (47.4% after routing) | 45.6% (46.6%) |
 | cells | about 50,000 (ceiling 100,000) | 57,565 placed, 52,695 logic cells | 56,383, 52,114 |
 | DRC and LVS | no error beyond a stock block's | pass | pass |
+
+Release 1.4 keeps every target of 1.3 (its figures are in
+runs/eco_clip_lost.rst) and adds its own, on the size of the ECO, as goals
+in signoff/ec_thp_clip_lost.toml:
+
+| release target | 1.3 | 1.4 target | 1.4 (working run) |
+|---|---|---|---|
+| cells_added, cells_removed, cells_resized, cells_moved | n/a | 0 each | 0, 0, 0, 0 |
+| nets_rerouted | n/a | at most 100 | 20 |
+| shapes on M6 to M9 and V5 to V9 | n/a | unchanged | unchanged (`frozen`) |
+| setup slack at SS | +63.7 ps | at least 0 | +63.6 ps |
+| hold slack at SS and FF | +29.1 / +10.0 ps | at least +6 ps | +29.1 / +10.0 ps |
+| power_mw, sustained workload | 49.74 | at most 66.0 | 49.74 |
+| cell_area_um2 | 7,379.4 | at most 7,400 | 7,379.4 |
 
 The release targets of 1.3 are its own, not the specification's. Cell
 area (spares included), power, hold and setup slack are goals in
@@ -211,21 +256,35 @@ scripts, byte for byte the same layouts as before on the 1.1 and 1.2
 inputs; the cause of 1.2's drop in shift-mode setup (runs/release_1_3.rst);
 the review rows B1 to B18 as doc/design_review.rst closes them.
 
+Closed for 1.4, on the working run: CLIP_LOST and the ID 0x4543_0104 in
+metal alone, with no cell added, removed, moved or resized and the upper
+masks unchanged (`frozen`, `equiv` and `rtl` against the patched sources);
+the bench cases of revision 1.4 (losses at the stop, a clear in and after
+a loss, `rst_n` and `hresetn`, reads cut by either reset, the readback
+guard `rb_live`) and three planted flag faults; the list of used spares,
+read by `make eco-lost-check-spares`, `eco-lost-check-chains` and
+`eco-lost-check-scan`, each with a planted fault (review row B12); the
+first metal-only fix timed on the routed layout (review row B7, for a
+change of this size).
+
 Open, and known limits:
 
-- No metal-only ECO has used a spare cell yet. A used spare will fail
-  `make check-spares`, and a spare flop linked into a chain will fail
-  `make check-scan`, until the checks are given a list of used spares
-  (review row B12).
-- A spare gate on a setup path cost 22 to 91 ps at SS in the trial. The
-  routed ECO keeps 60 ps wherever routing left it, but paths that routing
-  left under 60 ps have less room (review row B7).
-- The bench never exercises the readback guard `rb_live` of `cfg_cdc`, so
-  a fault there would go unseen. The clear at the count's stop is driven
-  in one run only, and `hresetn` over reads only at its minimum length
+- The release run of 1.4 (a fresh clone, one `make signoff` for both
+  configurations, `--release` on the ECO) is recorded in
+  runs/eco_clip_lost.rst; until it is, 1.4 is signed off on the working
+  run only.
+- The router holds plain spacing to held wires but not their corner
+  spacing, so the ECO's routing relies on keep-outs written from
+  sign-off's routing check (eco/clip_lost/keepouts.tsv). A new change
+  needs its own.
+- The readback guard `rb_live` is exercised only with `hresetn` pulses
+  below the specified minimum, and the default mutant draw put no mutant in
+  the new flag logic; the planted faults stand in for it
   (doc/verification.rst).
-- Release 1.2 was not built again beside the 1.3 lock (its own commit
-  stays ed81f11).
+- A change of the 1.2 size still fits the spares only with the next ring
+  of islands (the plan's release 1.3 section).
+- Release 1.2 was not built again beside the 1.3 or 1.4 lock (its own
+  commit stays ed81f11).
 - The SRAM timing and power are estimates from a typical-only view.
 - Four mutants survive the bench, since no port shows them, one of them
   the always-open SRAM read gate, which only power shows. Each is caught by
@@ -242,7 +301,9 @@ GDS, LEF, SS and FF timing models, the scan-inserted netlist, SPEF and the
 SDC of each mode, and `make check-views` checks them against each other and
 the routed block. The LEF and both timing models are also committed in
 `views/`, and sign-off compares them with the ones it builds. The LEF is
-1.1's. doc/integration.rst tells how the block is placed, powered, clocked
+1.1's. `make eco-lost-views` writes those of the 1.4 ECO layout into
+`build/eco_lost/views`; its timing models are committed in
+`views/clip_lost` and its LEF is the same file. doc/integration.rst tells how the block is placed, powered, clocked
 and tested.
 
 ## Repository
@@ -267,14 +328,17 @@ The test command, which CI runs, is
     make ci
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` of
-signoff/ec_thp.toml, the unit benches and the four-state reset simulation
-(`make check-unit check-4state`), then the flow through global placement
-with its checks, `signoff run --early` on the placed database, and the
-floorplan check. `make signoff` builds the whole flow to GDS, runs the
-project's own checks (clock insertion and skew, signal layers, SLVT share,
-hold buffers, scan shift, chain balance, spare cells, ID tie cells, the
-four-state reset simulation and the unit benches), writes and checks the
-views, and signs off. It took 2 h 6 min on 8 threads in the release run and
-runs outside CI. `make measure` then groups the power and the hold buffers
+signoff/ec_thp.toml and of signoff/ec_thp_clip_lost.toml side by side, the
+unit benches and the four-state reset simulation on the 1.3 and the 1.4
+sources (`make check-unit check-4state eco-lost-check-unit
+eco-lost-check-4state`), then the flow through global placement with its
+checks, `signoff run --early` on the placed database, and the floorplan
+check. `make signoff` builds the whole flow to GDS, runs the project's own
+checks (clock insertion and skew, signal layers, SLVT share, hold buffers,
+scan shift, chain balance, spare cells, ID tie cells, the four-state reset
+simulation and the unit benches), writes and checks the views, then runs
+the 1.4 ECO on that layout with the same checks and views, and signs off
+both configurations. It took 2 h 6 min on 8 threads in the 1.3 release run
+and runs outside CI. `make measure` then groups the power and the hold buffers
 of the layout and compares the flow's hold figures with sign-off's.
 doc/verification.rst lists the bench runs and the limits of the checks.
