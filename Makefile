@@ -178,7 +178,7 @@ SIGNOFF_THREADS = 6
 .PHONY: signoff signoff-base signoff-lost
 signoff: flow check-final views check-views
 	( $(MAKE) signoff-base > $(FLOW_WORK)/signoff-base.log 2>&1; echo $$? > $(FLOW_WORK)/signoff-base.rc ) & \
-	$(MAKE) eco-lost eco-lost-check-final eco-lost-views eco-lost-check-views signoff-lost; status=$$?; \
+	$(MAKE) eco-lost eco-lost-netlist eco-lost-check-final eco-lost-views eco-lost-check-views signoff-lost; status=$$?; \
 	wait; cat $(FLOW_WORK)/signoff-base.log; \
 	echo "sign-off of release 1.3: exit $$(cat $(FLOW_WORK)/signoff-base.rc)"; \
 	[ $$status -eq 0 ] && [ "$$(cat $(FLOW_WORK)/signoff-base.rc)" = 0 ]
@@ -186,7 +186,8 @@ signoff: flow check-final views check-views
 signoff-base:
 	signoff run signoff/ec_thp.toml -j $(SIGNOFF_THREADS) --out $(FLOW_WORK)/signoff
 
-signoff-lost:
+# equiv and gate-level simulation compare with the patched synthesis
+signoff-lost: eco-lost-netlist
 	signoff run signoff/ec_thp_clip_lost.toml -j $(FLOW_THREADS) --out $(LOST_WORK)/signoff
 
 # power by group, hold buffers by endpoint and hold correlation, read from a

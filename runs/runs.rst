@@ -26,6 +26,8 @@ closing run, fresh clone      GDS, release     +107     0         +16.7 (7)  0  
 1.3 trial, working checkout   GDS, sign-off    +32.1    0         +9.9 (14)  0          n/a   7,404      release_1_3.rst
 1.3 rehearsal, fresh clone    GDS, sign-off    +63.7    0         +10.0 (15) 0          0     7,379      release_1_3.rst
 1.3 release, fresh clone      GDS, release     +63.7    0         +10.0 (16) 0          0     7,379      release_1_3.rst
+1.4 ECO, routing 1            ECO, sign-off    +63.5    0         +10.0 (17) 0          n/a   7,379      eco_clip_lost.rst
+1.4 ECO, working run          ECO, sign-off    +63.5    0         +10.0 (18) 0          0     7,379      eco_clip_lost.rst
 ============================= ================ ======== ========= ========== ========== ===== ========== =========================
 
 (1) Ideal clocks, before the tree and hold repair: SRAM read-address pins
@@ -92,3 +94,13 @@ SIGNOFF PASS with 31 checks. Its ``6_final.def`` equals the rehearsal's.
 ``--release`` on the same layout passed, as it had on the rehearsal's
 copy.
 
+(17) func at FF. ``make eco-lost`` on the 1.3 release build in the working
+checkout: five spares rewired, three ID bits moved, 20 nets routed on M2
+to M5 among special wires. ``signoff run --only logic,timing,layout``
+passed all but ``routing``, which found ten corner-spacing and
+end-of-line findings between routed and held wires.
+
+(18) func at FF. The same change routed with the held wires' patches and
+seven keep-outs, then the ECO's checks and views and ``signoff run
+--record``. SIGNOFF PASS with 31 checks, ``frozen`` (M6 to M9 and V5 to V9
+unchanged, no cell added, removed, moved or resized) among them.
