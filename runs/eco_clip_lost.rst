@@ -28,8 +28,10 @@ routing 2-4  the same with the patches held, and keep-outs written again
              from nothing
 working      routing 4, then the ECO's own checks and views and
              ``signoff run --record`` of every check
-release      a fresh clone of the release commit, ``make signoff`` and
-             ``--release`` of the ECO (below, once run)
+release      a fresh clone of commit 3eebe85 beside the lock, ``build/``
+             linked to an empty folder, one ``make signoff``
+after fix    the same clone at commit 99b7c09, ``make eco-lost-netlist``,
+             then ``signoff run signoff/ec_thp_clip_lost.toml --release``
 ============ ============================================================
 
 Routing 1 passed every check it ran but ``routing``: ``frozen`` (with
@@ -80,6 +82,33 @@ The working run on routing 4 ended in::
     SIGNOFF PASS ec_thp_clip_lost: 31 passed; not applicable: antenna, levels, record
 
 and its ``--record`` rows are committed in runs/signoff.csv.
+
+The release run took 2 h 15 min on 8 threads. It built 1.3 again, whose
+``6_final.def`` has the checksum of the 1.3 release build (SHA-256
+``c8eec351…``), and signed it off (``SIGNOFF PASS ec_thp: 31 passed``). The
+ECO it built has the working run's ``6_final.def`` byte for byte (SHA-256
+``2632fcbd…``), and every check of the ECO's own passed. Its sign-off
+failed four checks::
+
+    error run: files.synth: there is no file build/eco_lost/flow/results/asap7/ec_thp/base/1_2_yosys.v
+    fail measured: 1 recorded figures were not measured: synth_cells
+    SIGNOFF FAIL ec_thp_clip_lost (not signed off): 28 passed; failed: gatesim, size, equiv, record; not applicable: antenna, levels
+
+``make signoff`` never built the patched synthesis that ``equiv``,
+``gatesim`` and ``size`` compare with: ``make eco-lost-netlist`` was no
+prerequisite of the ECO's sign-off, and in the working checkout it had been
+run by hand first. Commit 99b7c09 makes it one. The same clone, moved to
+that commit, then built the patched synthesis and ran ``--release`` of the
+ECO on the same layout, which ended in::
+
+    PASS  equiv        6 of 6 items passed, 291 s
+    PASS  gatesim      24 of 24 items passed, 824 s
+    PASS  faults       7 of 7 items passed, 220 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS ec_thp_clip_lost: 32 passed; not applicable: antenna, levels
+
+A fresh clone of 99b7c09 with one ``make signoff`` has not been run, so
+release 1.4 is not yet signed off as its release asks.
 
 Change
 ------
@@ -223,13 +252,16 @@ and its SS and FF models are committed in views/clip_lost.
 Not run or not covered
 ----------------------
 
-- The release run (a fresh clone of the release commit, one ``make
-  signoff`` for both configurations, ``--release`` on the ECO) is recorded
-  here once it has run. Until then, 1.4 is signed off on the working run,
-  whose base is the 1.3 release build.
+- One ``make signoff`` from a fresh clone of 99b7c09 has not been run. The
+  release run of 3eebe85 failed the ECO's sign-off as above, and its fix
+  was checked in the same clone only.
 - The keep-outs answer this routing. A new change needs its own, found
   the same way, because the router does not hold corner spacing to
   special wires.
-- The drc deck draws part of the die in each run (review row D9).
+- The drc deck draws part of the die in each run (review row D9). Eight
+  more runs with ``--seed`` 1 to 8 on the working layout, with the working
+  run's, drew 148 of the 221 windows, 13 of the 14 windows that the 20
+  nets cross among them. Column 14 of row 10 was never drawn. All nine
+  passed.
 - Sign-off's mutant draw put no mutant in the flag logic; the three
   planted flag faults stand in for it.

@@ -28,6 +28,7 @@ closing run, fresh clone      GDS, release     +107     0         +16.7 (7)  0  
 1.3 release, fresh clone      GDS, release     +63.7    0         +10.0 (16) 0          0     7,379      release_1_3.rst
 1.4 ECO, routing 1            ECO, sign-off    +63.5    0         +10.0 (17) 0          n/a   7,379      eco_clip_lost.rst
 1.4 ECO, working run          ECO, sign-off    +63.5    0         +10.0 (18) 0          0     7,379      eco_clip_lost.rst
+1.4 release, fresh clone      ECO, sign-off    +63.5    0         +10.0 (19) 0          0     7,379      eco_clip_lost.rst
 ============================= ================ ======== ========= ========== ========== ===== ========== =========================
 
 (1) Ideal clocks, before the tree and hold repair: SRAM read-address pins
@@ -104,3 +105,12 @@ end-of-line findings between routed and held wires.
 seven keep-outs, then the ECO's checks and views and ``signoff run
 --record``. SIGNOFF PASS with 31 checks, ``frozen`` (M6 to M9 and V5 to V9
 unchanged, no cell added, removed, moved or resized) among them.
+
+(19) func at FF. One ``make signoff`` from a fresh clone of commit 3eebe85.
+1.3 was built again (the same ``6_final.def``) and passed its 31 checks,
+and the ECO layout equals the working run's. The ECO's sign-off failed
+``gatesim``, ``size``, ``equiv`` and ``record``, since ``make signoff`` had
+not built the patched synthesis. In the same clone at commit 99b7c09,
+which makes that a prerequisite, ``--release`` of the ECO on the same
+layout ended in SIGNOFF PASS with 32 checks. A fresh clone of 99b7c09 has
+not been run.

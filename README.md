@@ -26,7 +26,7 @@ red.
 | 1.1 | e7b2e73 | runs/release_1_1.rst |
 | 1.2 | ed81f11 | runs/eco_clip_count.rst |
 | 1.3 | ec50125 | runs/release_1_3.rst |
-| 1.4 | see runs/eco_clip_lost.rst | runs/eco_clip_lost.rst |
+| 1.4 | not yet signed off as a release (working run only) | runs/eco_clip_lost.rst |
 
 Releases are named by commit. The repository holds no release tags.
 
@@ -114,8 +114,8 @@ passes sign-off's `lock` beside it:
 | 1.0 | 62e0ff3 | builds, but `lock` fails (its sources differ) | 2026-12-24, beside a lock of the limits alone (runs/release_1_1.rst) |
 | 1.1 | e7b2e73 | builds, but `lock` fails | 2026-12-24, its release run |
 | 1.2 | ed81f11 | builds, but `lock` fails (it locks the 1.1 sources) | 2026-12-25, its release run beside the lock of the 1.1 sources |
-| 1.3 | ec50125 | yes, its sources are the locked ones | 2026-12-25, its release run; the 1.4 runs build it again |
-| 1.4 | see runs/eco_clip_lost.rst | yes | see runs/eco_clip_lost.rst |
+| 1.3 | ec50125 | yes, its sources are the locked ones | 2026-12-25, its release run, and again in the 1.4 release run (same `6_final.def`, SIGNOFF PASS) |
+| 1.4 | 99b7c09 and later | yes | 2026-12-25 from 3eebe85, whose `make signoff` failed the ECO's sign-off (runs/eco_clip_lost.rst) |
 
 Release 1.1 keeps the outline, pins, power grid and every target of 1.0
 and spends less: each SRAM clock pin is gated by its port's enable, hold is
@@ -256,7 +256,7 @@ scripts, byte for byte the same layouts as before on the 1.1 and 1.2
 inputs; the cause of 1.2's drop in shift-mode setup (runs/release_1_3.rst);
 the review rows B1 to B18 as doc/design_review.rst closes them.
 
-Closed for 1.4, on the working run: CLIP_LOST and the ID 0x4543_0104 in
+Done for 1.4 on the working run, pending the release run: CLIP_LOST and the ID 0x4543_0104 in
 metal alone, with no cell added, removed, moved or resized and the upper
 masks unchanged (`frozen`, `equiv` and `rtl` against the patched sources);
 the bench cases of revision 1.4 (losses at the stop, a clear in and after
@@ -269,10 +269,15 @@ change of this size).
 
 Open, and known limits:
 
-- The release run of 1.4 (a fresh clone, one `make signoff` for both
-  configurations, `--release` on the ECO) is recorded in
-  runs/eco_clip_lost.rst; until it is, 1.4 is signed off on the working
-  run only.
+- Release 1.4 is not signed off as a release. From a fresh clone of
+  3eebe85, one `make signoff` passed 1.3 (31 checks, `6_final.def` equal to
+  the 1.3 release build's) and built the ECO layout equal to the working
+  run's, but its sign-off failed `gatesim`, `size`, `equiv` and `record`,
+  because `make signoff` did not build the patched synthesis. Commit
+  99b7c09 makes it a prerequisite. In the same clone at 99b7c09, with the
+  patched synthesis built, `--release` of the ECO on that layout ended in
+  SIGNOFF PASS (32 checks), but one `make signoff` from a fresh clone of
+  99b7c09 has not been run (runs/eco_clip_lost.rst).
 - The router holds plain spacing to held wires but not their corner
   spacing, so the ECO's routing relies on keep-outs written from
   sign-off's routing check (eco/clip_lost/keepouts.tsv). A new change
