@@ -128,14 +128,14 @@ Resets
 At power-up both resets must be held low together for at least 4 hclk
 cycles with both clocks running.
 
-``rst_n`` is asynchronous. Both of its edges pass a two-flop synchroniser
-on ``clk``, so ``clk`` must run for the reset to act. The outputs clear at
-the third ``clk`` edge after ``rst_n`` falls (the fourth when the fall meets
-an edge's setup and hold window), and the clk domain is ready again within
-8 hclk cycles (40 ns) after ``rst_n`` rises. The minimum low time is 20 ns.
-``hresetn`` is synchronous to ``hclk``, acts at the next ``hclk`` edge and
-must be low for at least 4 hclk cycles. Each reset clears its own domain
-alone, as the interface describes.
+``rst_n`` is asynchronous. Both of its edges pass a two-flop synchroniser on
+``clk``, so ``clk`` must run for the reset to act. The outputs clear at the
+third ``clk`` edge after ``rst_n`` falls (one edge earlier or later when the
+fall meets an edge's setup and hold window), and the clk domain is ready
+again within 8 hclk cycles (40 ns) after ``rst_n`` rises. The minimum low
+time is 20 ns. ``hresetn`` is synchronous to ``hclk``, acts at the next
+``hclk`` edge and must be low for at least 4 hclk cycles. Each reset clears
+its own domain alone, as the interface describes.
 
 Test
 ----

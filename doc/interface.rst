@@ -147,8 +147,10 @@ Adaptation
 An error pair (e_0, e_1) is accepted in every cycle c in which ``err_valid``
 is high and the clk domain is ready. It belongs to the FFE pair that left in
 cycle c - ``ERR_DELAY``, and so to the ADC pair accepted in cycle
-A = c - 3 - ``ERR_DELAY``, and it is paired with the signs of the samples of
-that pair's estimate E[j]. For tap k, s_i(k) is -1 if
+A = c - 3 - ``ERR_DELAY``, and it is paired with the signs of the samples
+of that pair's estimate E[j]. j is the number of PCS pairs accepted in
+cycles before A, also when no ADC pair was accepted in A (0 when A comes
+before the clk domain became ready). For tap k, s_i(k) is -1 if
 y[2j + i - d(k)] < 0 and +1 otherwise (a zero sample, and a sample from
 before the reset, count as +1).
 
@@ -218,7 +220,8 @@ two fields to 10. THP_TAP and CTRL store their field bits and ignore the
 rest. Writes to read-only and unmapped addresses are ignored, and unmapped
 addresses read 0. STATUS.CLK_READY is the clk domain's ready flag, brought
 to hclk through a synchroniser. STATUS.CFG_BUSY is set while a configuration
-transfer is pending or in flight.
+transfer is pending or in flight. It reads 1 in a STATUS read whose address
+phase falls in the data phase of the write that makes the transfer pending.
 
 AHB-Lite behaviour
 ~~~~~~~~~~~~~~~~~~
@@ -230,16 +233,17 @@ bytes that ``hsize`` and ``haddr[1:0]`` select, and clamping applies to the
 merged word. Reads return the whole word whatever ``hsize`` is.
 ``hrdata`` is 0 outside the last cycle of a read's data phase.
 
-Reads and writes of the registers at 0x000 to 0x02C complete with no wait
-state, with one exception: a read whose address phase falls in the data
-phase of a write to the same word gets one wait state and returns the newly
-written value. A read of TAPk or BW is taken from the clk domain through a
-handshake and has wait states, at most 12 hclk cycles in all. It returns
-the accumulator as it stood in one clk cycle between its address phase and
-its response. When the clk domain is not ready, or stops being ready while
-the read waits, the read returns 0. Reads that meet ``rst_n`` are under
-Resets. From 1.2 on, a read of CLIP_COUNT takes the same path and follows
-every rule of this paragraph and of Resets for a read of TAPk or BW.
+Reads and writes of every address other than TAPk, BW and CLIP_COUNT
+complete with no wait state, with one exception: a read whose address phase
+falls in the data phase of a write to the same word, read-only and unmapped
+words included, gets one wait state and returns the word as that write left
+it. A read of TAPk or BW is taken from the clk domain through a handshake
+and has wait states, at most 12 hclk cycles in all. It returns the
+accumulator as it stood in one clk cycle between its address phase and its
+response. When STATUS.CLK_READY is 0 at the read's address phase, the read
+returns 0. Reads that meet ``rst_n`` are under Resets. From 1.2 on, a read
+of CLIP_COUNT takes the same path and follows every rule of this paragraph
+and of Resets for a read of TAPk or BW.
 
 Configuration transfer
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -253,11 +257,11 @@ next cycle. A transfer takes at most 8 hclk cycles from its start to the end
 of CFG_BUSY. Writes made while a transfer is in flight are carried by the
 next one, so the clk domain always ends with the register file's values.
 
-A pair already in the pipeline when a transfer lands is finished partly
-with the old and partly with the new fields, because each field is used at
-its own stage. The outputs follow the new configuration exactly from the
-ninth PCS pair accepted after the landing, and errors accepted from the
-second cycle after it use the new step sizes and adapt bits.
+A pair already in the pipeline when a transfer lands is finished partly with
+the old and partly with the new fields, because each field is used at its
+own stage. The outputs follow the new configuration exactly from the ninth
+PCS pair accepted after the landing, and errors accepted from the second
+cycle after it use the new step sizes, adapt bits and ``ERR_DELAY``.
 
 TAP_CLEAR and BW_CLEAR are carried by the next transfer that starts after
 they are written. When it lands, the cleared accumulators read 0 from the
@@ -331,19 +335,19 @@ hresetn
 ~~~~~~~
 
 ``hresetn`` resets the hclk domain alone: every register returns to its
-reset value, and a transfer in the first hclk cycle after ``hresetn`` rises
-is accepted. Its minimum length is 4 hclk cycles. While it is low the slave
-accepts nothing and drives ``hreadyout`` high with OKAY. A read still in
-its data phase at the hclk edge that takes ``hresetn`` ends in the cycle
-after that edge and returns 0, even when its answer was due at that edge.
-The clk domain keeps running on its present configuration until, after
-``hresetn`` rises, a transfer started by the hclk domain itself brings it
-the reset values. That transfer lands within 12 hclk cycles of ``hresetn``
-rising, and traffic goes on through it: from the next cycle the precoder
-tap is 0, the delays are at their reset values and adaptation is frozen.
-The accumulators keep their values. A transfer in flight when ``hresetn``
-falls is completed with the data it started with, because the copy it
-carries is never reset.
+reset value, and a transfer whose address phase is sampled at the first hclk
+edge that takes ``hresetn`` high is accepted. Its minimum length is 4 hclk
+cycles. While it is low the slave accepts nothing and drives ``hreadyout``
+high with OKAY. A read still in its data phase at the hclk edge that takes
+``hresetn`` ends in the cycle after that edge and returns 0, even when its
+answer was due at that edge. The clk domain keeps running on its present
+configuration until, after ``hresetn`` rises, a transfer started by the hclk
+domain itself brings it the reset values. That transfer lands within 12 hclk
+cycles of ``hresetn`` rising, and traffic goes on through it: from the next
+cycle the precoder tap is 0, the delays are at their reset values and
+adaptation is frozen. The accumulators keep their values. A transfer in
+flight when ``hresetn`` falls is completed with the data it started with,
+because the copy it carries is never reset.
 
 Revision 1.2
 ------------
@@ -398,10 +402,10 @@ clear.
 
 CLIP_COUNT is read through the tap readback handshake, as TAPk and BW are
 (see AHB-Lite behaviour). A read has wait states, at most 12 hclk cycles,
-and returns the count as it stood in one clk cycle between its address
-phase and its response. It returns 0 when the clk domain is not ready or
-stops being ready while the read waits, and a read that meets ``rst_n``
-follows the rule for TAPk and BW reads under Resets.
+and returns the count as it stood in one clk cycle between its address phase
+and its response. When STATUS.CLK_READY is 0 at the read's address phase, it
+returns 0, and a read that meets ``rst_n`` follows the rule for TAPk and BW
+reads under Resets.
 
 Revision 1.3
 ------------

@@ -103,13 +103,13 @@ Widths
 ================================ ======== ====================================
 quantity                         bits     reason
 ================================ ======== ====================================
-product c y                      17       10-bit tap, 8-bit sample, \|c y\| at
-                                          most 2^16
+product c y                      18       10-bit tap, 8-bit sample, c y from
+                                          -65,408 to +2^16
 sum S of 36 products             23       36 x 2^16 < 2^22
 estimate E = (S + 32) >>> 6      17
 a - E - bw                       18       before saturation to 11 bits
-tap update                       19       \|e_0 s_0 + e_1 s_1\| <= 256, shifted
-                                          by at most 10
+tap update                       20       \|e_0 s_0 + e_1 s_1\| <= 256, shifted
+                                          by at most 10: up to +2^18
 accumulator                      20       saturating, tap = bits [19:10]
 ================================ ======== ====================================
 
@@ -162,7 +162,7 @@ accepted in cycle A) the FFE pair leaves at A + 3, its error arrives
 ``ERR_DELAY`` cycles later, is registered at the east port and again near
 the taps, and the accumulators take it at the end of the second cycle after
 it arrives. The signs are therefore delayed by ``ERR_DELAY`` + 4 cycles,
-4 to 20, in a line of 45 bits (the 17 head samples and 7 samples of each
+4 to 20, in a line of 41 bits (the 13 head samples and 7 samples of each
 window).
 
 Clocks, resets and modes
