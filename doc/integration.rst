@@ -375,8 +375,8 @@ chain   clock    flops in 1.4
 7       ``hclk`` 200
 ======= ======== ===================================
 
-Figures of the ECO layout that the top uses, which are those of 1.3 but
-for the setup slack:
+Figures of the ECO layout that the top uses, from the release run of
+commit f8f5a7f, which are those of 1.3 but for the setup slack:
 
 =============================== ============================================
 figure                          1.4 (1.3)
@@ -385,6 +385,6 @@ power, sustained workload, TT   49.7 mW (49.7 mW)
 static IR drop in the block     1.72% (1.72%)
 clk insertion delay             320 ps at SS, 206 ps at FF (the same)
 port skew                       16.6 ps (16.6 ps)
-setup slack at SS               +63.6 ps (+63.7 ps)
+setup slack at SS               +63.5 ps (+63.7 ps)
 hold slack at FF                +10.0 ps (+10.0 ps)
 =============================== ============================================

@@ -28,10 +28,17 @@ routing 2-4  the same with the patches held, and keep-outs written again
              from nothing
 working      routing 4, then the ECO's own checks and views and
              ``signoff run --record`` of every check
-release      a fresh clone of commit 3eebe85 beside the lock, ``build/``
+attempt      a fresh clone of commit 3eebe85 beside the lock, ``build/``
              linked to an empty folder, one ``make signoff``
 after fix    the same clone at commit 99b7c09, ``make eco-lost-netlist``,
              then ``signoff run signoff/ec_thp_clip_lost.toml --release``
+release      a fresh clone of commit f8f5a7f beside the lock, ``build/``
+             linked to an empty folder, one ``make signoff``, then
+             ``signoff run signoff/ec_thp_clip_lost.toml --release`` on
+             the same layout
+drc seeds    ``signoff run signoff/ec_thp_clip_lost.toml --only drc
+             --seed S -j 4`` with S = 9 to 16 on the release layout,
+             each with its own ``--out``
 ============ ============================================================
 
 Routing 1 passed every check it ran but ``routing``: ``frozen`` (with
@@ -83,7 +90,7 @@ The working run on routing 4 ended in::
 
 and its ``--record`` rows are committed in runs/signoff.csv.
 
-The release run took 2 h 15 min on 8 threads. It built 1.3 again, whose
+The attempt took 2 h 15 min on 8 threads. It built 1.3 again, whose
 ``6_final.def`` has the checksum of the 1.3 release build (SHA-256
 ``c8eec351…``), and signed it off (``SIGNOFF PASS ec_thp: 31 passed``). The
 ECO it built has the working run's ``6_final.def`` byte for byte (SHA-256
@@ -107,8 +114,29 @@ ECO on the same layout, which ended in::
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS ec_thp_clip_lost: 32 passed; not applicable: antenna, levels
 
-A fresh clone of 99b7c09 with one ``make signoff`` has not been run, so
-release 1.4 is not yet signed off as its release asks.
+The release run, a fresh clone of f8f5a7f (99b7c09 and two commits that
+change only records), took 2 h 43 min on 8 threads for ``make signoff``.
+It built 1.3 again, whose ``6_final.def`` again has SHA-256
+``c8eec351…``, and the ECO, whose ``6_final.def`` again has SHA-256
+``2632fcbd…``, and both sign-offs passed::
+
+    SIGNOFF PASS ec_thp_clip_lost: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS ec_thp: 31 passed; not applicable: frozen, antenna, levels
+
+``signoff run signoff/ec_thp_clip_lost.toml --release`` on the same layout
+took 32 min and ended in::
+
+    PASS  frozen       16 of 16 items passed, 142 s
+    PASS  equiv        6 of 6 items passed, 425 s
+    PASS  gatesim      24 of 24 items passed, 1355 s
+    PASS  goals        12 of 12 items passed, 0 s
+    PASS  faults       7 of 7 items passed, 365 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS ec_thp_clip_lost: 32 passed; not applicable: antenna, levels
+
+Its figures equal the working run's record rows (setup 0.063524 ns, hold
+0.010001 ns, power 49.741 mW, cell area 7,379.4 um2), so the record was not
+written again. Release 1.4 is commit f8f5a7f.
 
 Change
 ------
@@ -252,9 +280,6 @@ and its SS and FF models are committed in views/clip_lost.
 Not run or not covered
 ----------------------
 
-- One ``make signoff`` from a fresh clone of 99b7c09 has not been run. The
-  release run of 3eebe85 failed the ECO's sign-off as above, and its fix
-  was checked in the same clone only.
 - The keep-outs answer this routing. A new change needs its own, found
   the same way, because the router does not hold corner spacing to
   special wires.

@@ -28,7 +28,8 @@ closing run, fresh clone      GDS, release     +107     0         +16.7 (7)  0  
 1.3 release, fresh clone      GDS, release     +63.7    0         +10.0 (16) 0          0     7,379      release_1_3.rst
 1.4 ECO, routing 1            ECO, sign-off    +63.5    0         +10.0 (17) 0          n/a   7,379      eco_clip_lost.rst
 1.4 ECO, working run          ECO, sign-off    +63.5    0         +10.0 (18) 0          0     7,379      eco_clip_lost.rst
-1.4 release, fresh clone      ECO, sign-off    +63.5    0         +10.0 (19) 0          0     7,379      eco_clip_lost.rst
+1.4 attempt, fresh clone      ECO, sign-off    +63.5    0         +10.0 (19) 0          0     7,379      eco_clip_lost.rst
+1.4 release, fresh clone      ECO, release     +63.5    0         +10.0 (20) 0          0     7,379      eco_clip_lost.rst
 ============================= ================ ======== ========= ========== ========== ===== ========== =========================
 
 (1) Ideal clocks, before the tree and hold repair: SRAM read-address pins
@@ -112,5 +113,10 @@ and the ECO layout equals the working run's. The ECO's sign-off failed
 ``gatesim``, ``size``, ``equiv`` and ``record``, since ``make signoff`` had
 not built the patched synthesis. In the same clone at commit 99b7c09,
 which makes that a prerequisite, ``--release`` of the ECO on the same
-layout ended in SIGNOFF PASS with 32 checks. A fresh clone of 99b7c09 has
-not been run.
+layout ended in SIGNOFF PASS with 32 checks.
+
+(20) func at FF. One ``make signoff`` from a fresh clone of commit f8f5a7f
+(2 h 43 min): 1.3 built again (the same ``6_final.def``) and SIGNOFF PASS
+with 31 checks, the ECO layout equal to the working run's and SIGNOFF PASS
+with 32 checks. ``--release`` of the ECO on the same layout passed with
+32 checks.

@@ -26,7 +26,7 @@ red.
 | 1.1 | e7b2e73 | runs/release_1_1.rst |
 | 1.2 | ed81f11 | runs/eco_clip_count.rst |
 | 1.3 | ec50125 | runs/release_1_3.rst |
-| 1.4 | not yet signed off as a release (working run only) | runs/eco_clip_lost.rst |
+| 1.4 | f8f5a7f | runs/eco_clip_lost.rst |
 
 Releases are named by commit. The repository holds no release tags.
 
@@ -34,8 +34,8 @@ Each release was built from a fresh clone of its commit beside the locked
 limits, with `build/` linked to an empty folder: `make signoff` built the
 design to GDS, passed the project's own checks and the views check, and
 ended in SIGNOFF PASS with the locked files compared and `signoff/pending`
-empty. `signoff run signoff/ec_thp.toml --release` on the same layout then
-passed too. After 1.1, commit 62e0ff3 was built once more from a fresh
+empty. `signoff run --release` of its configuration (signoff/ec_thp.toml,
+or the ECO's for 1.2 and 1.4) on the same layout then passed too. After 1.1, commit 62e0ff3 was built once more from a fresh
 clone and passed sign-off with the figures, views and record of 1.0
 (runs/release_1_1.rst). The figures below are those of 1.3.
 
@@ -55,7 +55,8 @@ routing method, and runs/eco_clip_lost.rst the runs.
 
 ![ECO layout](runs/eco_clip_lost_layout.png)
 
-The picture shows the ECO layout of the working run (drawn by
+The picture shows the ECO layout of the working run, byte for byte the
+release run's (drawn by
 scripts/layout_picture.py): the five used spares are red and the 20 nets
 routed again purple, from island 18 beside the clip counter up to island
 31 by `rb_hold[16]` and the ID's tie cells.
@@ -114,8 +115,8 @@ passes sign-off's `lock` beside it:
 | 1.0 | 62e0ff3 | builds, but `lock` fails (its sources differ) | 2026-12-24, beside a lock of the limits alone (runs/release_1_1.rst) |
 | 1.1 | e7b2e73 | builds, but `lock` fails | 2026-12-24, its release run |
 | 1.2 | ed81f11 | builds, but `lock` fails (it locks the 1.1 sources) | 2026-12-25, its release run beside the lock of the 1.1 sources |
-| 1.3 | ec50125 | yes, its sources are the locked ones | 2026-12-25, its release run, and again in the 1.4 release run (same `6_final.def`, SIGNOFF PASS) |
-| 1.4 | 99b7c09 and later | yes | 2026-12-25 from 3eebe85, whose `make signoff` failed the ECO's sign-off (runs/eco_clip_lost.rst) |
+| 1.3 | ec50125 | yes, its sources are the locked ones | 2026-12-25, its release run, and again in the 1.4 release run of 2026-12-26 (same `6_final.def`, SIGNOFF PASS) |
+| 1.4 | f8f5a7f | yes, it locks the 1.3 sources and patches a copy | 2026-12-26, its release run (runs/eco_clip_lost.rst) |
 
 Release 1.1 keeps the outline, pins, power grid and every target of 1.0
 and spends less: each SRAM clock pin is gated by its port's enable, hold is
@@ -158,12 +159,12 @@ Release 1.4 keeps every target of 1.3 (its figures are in
 runs/eco_clip_lost.rst) and adds its own, on the size of the ECO, as goals
 in signoff/ec_thp_clip_lost.toml:
 
-| release target | 1.3 | 1.4 target | 1.4 (working run) |
+| release target | 1.3 | 1.4 target | 1.4 |
 |---|---|---|---|
 | cells_added, cells_removed, cells_resized, cells_moved | n/a | 0 each | 0, 0, 0, 0 |
 | nets_rerouted | n/a | at most 100 | 20 |
 | shapes on M6 to M9 and V5 to V9 | n/a | unchanged | unchanged (`frozen`) |
-| setup slack at SS | +63.7 ps | at least 0 | +63.6 ps |
+| setup slack at SS | +63.7 ps | at least 0 | +63.5 ps |
 | hold slack at SS and FF | +29.1 / +10.0 ps | at least +6 ps | +29.1 / +10.0 ps |
 | power_mw, sustained workload | 49.74 | at most 66.0 | 49.74 |
 | cell_area_um2 | 7,379.4 | at most 7,400 | 7,379.4 |
@@ -256,7 +257,7 @@ scripts, byte for byte the same layouts as before on the 1.1 and 1.2
 inputs; the cause of 1.2's drop in shift-mode setup (runs/release_1_3.rst);
 the review rows B1 to B18 as doc/design_review.rst closes them.
 
-Done for 1.4 on the working run, pending the release run: CLIP_LOST and the ID 0x4543_0104 in
+Closed for 1.4: CLIP_LOST and the ID 0x4543_0104 in
 metal alone, with no cell added, removed, moved or resized and the upper
 masks unchanged (`frozen`, `equiv` and `rtl` against the patched sources);
 the bench cases of revision 1.4 (losses at the stop, a clear in and after
@@ -265,19 +266,12 @@ guard `rb_live`) and three planted flag faults; the list of used spares,
 read by `make eco-lost-check-spares`, `eco-lost-check-chains` and
 `eco-lost-check-scan`, each with a planted fault (review row B12); the
 first metal-only fix timed on the routed layout (review row B7, for a
-change of this size).
+change of this size); the release run, a fresh clone of f8f5a7f whose one
+`make signoff` (2 h 43 min on 8 threads) signed off 1.3 and the ECO, and
+whose `--release` of the ECO ended in SIGNOFF PASS with 32 checks.
 
 Open, and known limits:
 
-- Release 1.4 is not signed off as a release. From a fresh clone of
-  3eebe85, one `make signoff` passed 1.3 (31 checks, `6_final.def` equal to
-  the 1.3 release build's) and built the ECO layout equal to the working
-  run's, but its sign-off failed `gatesim`, `size`, `equiv` and `record`,
-  because `make signoff` did not build the patched synthesis. Commit
-  99b7c09 makes it a prerequisite. In the same clone at 99b7c09, with the
-  patched synthesis built, `--release` of the ECO on that layout ended in
-  SIGNOFF PASS (32 checks), but one `make signoff` from a fresh clone of
-  99b7c09 has not been run (runs/eco_clip_lost.rst).
 - The router holds plain spacing to held wires but not their corner
   spacing, so the ECO's routing relies on keep-outs written from
   sign-off's routing check (eco/clip_lost/keepouts.tsv). A new change
@@ -343,7 +337,7 @@ checks (clock insertion and skew, signal layers, SLVT share, hold buffers,
 scan shift, chain balance, spare cells, ID tie cells, the four-state reset
 simulation and the unit benches), writes and checks the views, then runs
 the 1.4 ECO on that layout with the same checks and views, and signs off
-both configurations. It took 2 h 6 min on 8 threads in the 1.3 release run
+both configurations. It took 2 h 43 min on 8 threads in the 1.4 release run
 and runs outside CI. `make measure` then groups the power and the hold buffers
 of the layout and compares the flow's hold figures with sign-off's.
 doc/verification.rst lists the bench runs and the limits of the checks.
