@@ -1189,8 +1189,12 @@ D7   closed  eco/clip_lost holds the model and bench patches, and the
              ``eco-lost-check-unit`` pass (doc/verification.rst, Revision
              1.4).
 D8   closed  doc/interface.rst has revision 1.4.
-D9   open    The deck still draws part of the die in a run. See
-             runs/eco_clip_lost.rst for the windows drawn.
+D9   closed  After the release run, on its layout (byte for byte the
+             working run's): the ECO's sign-off in ``make signoff``, its
+             ``--release`` and twelve drc runs with ``--seed`` drew all 14
+             windows that the changed nets cross, and each passed.
+             scripts/measure/eco_windows.py lists them
+             (runs/eco_clip_lost.rst, DRC over the change).
 D10  closed  The plan names ``u_cfg_cdc.rb_data_hclk[16]``, gives 0.12%
              and the trial's 72 to 80 violations; the script's comment is
              mended; ``make eco-lost-paths`` measures func and shift.

@@ -277,16 +277,49 @@ clock insertion, SS / FF       320 / 206 ps n/a         320 / 206 ps
 The LEF of the ECO layout equals views/ec_thp.lef (1.1's) byte for byte,
 and its SS and FF models are committed in views/clip_lost.
 
+DRC over the change
+-------------------
+
+The drc deck runs on 45 of the die's 221 windows of about 10 um in a run,
+and ``--seed`` draws others. scripts/measure/eco_windows.py finds the
+windows that the routed segments of the changed nets reach in the ECO's
+``6_final.def``, and which runs drew each, from their window files. On the
+release layout, the release run's ``make signoff`` and ``--release`` and
+twelve drc runs with S = 1 to 4 and 9 to 16 (483 to 575 s each, every one
+``PASS  drc  3 of 3 items passed``) drew all 14::
+
+    column 12 row  6: seed11, seed14, seed16
+    column 13 row  5: seed1, seed3, seed9, seed11, seed12, seed16
+    column 13 row  6: signoff, signoff_release, seed2, seed4, seed9, seed10, seed11, seed15
+    column 13 row  7: seed1, seed4, seed9, seed13, seed14, seed15
+    column 13 row  8: seed9, seed13, seed14
+    column 13 row  9: seed14, seed15
+    column 13 row 10: seed9, seed12, seed13
+    column 13 row 11: seed1, seed10, seed11, seed16
+    column 14 row  6: signoff, signoff_release, seed2, seed14, seed15
+    column 14 row  7: seed1, seed3, seed13, seed14, seed16
+    column 14 row  8: seed10, seed14
+    column 14 row  9: seed10, seed13
+    column 14 row 10: seed9, seed15
+    column 14 row 11: seed2, seed4, seed15
+    20 nets cross 14 windows; 14 drawn by 14 runs
+
+Three of the 20 nets (``g_id[0].high``, ``g_id[1].high`` and
+``g_id[2].low``, each left with one tie pin) have no routed segment. The
+script reads paths and vias, not patch rectangles, which lie beside a path
+point and so in its window. The same script with only seed 9's run fails
+("never drawn: column 12 row 6 ..."). With all 14 runs the deck has run on
+156 of the die's 221 windows (scripts/drc_windows.py). Of the 65 never
+drawn, 63 lie in rows 0 to 2 and 10 to 12, the strips by the SRAMs, as on
+1.1, and two in row 4, at columns 1 and 16.
+
 Not run or not covered
 ----------------------
 
 - The keep-outs answer this routing. A new change needs its own, found
   the same way, because the router does not hold corner spacing to
   special wires.
-- The drc deck draws part of the die in each run (review row D9). Eight
-  more runs with ``--seed`` 1 to 8 on the working layout, with the working
-  run's, drew 148 of the 221 windows, 13 of the 14 windows that the 20
-  nets cross among them. Column 14 of row 10 was never drawn. All nine
-  passed.
+- The drc deck has not run on 65 of the die's 221 windows of this layout,
+  none of them crossed by a changed net (DRC over the change).
 - Sign-off's mutant draw put no mutant in the flag logic; the three
   planted flag faults stand in for it.

@@ -14,10 +14,9 @@ import sys
 
 import klayout.db as kdb
 
-if len(sys.argv) < 2:
-    sys.exit("usage: drc_windows.py OUT...")
-union = {}
-for out in sys.argv[1:]:
+
+def drawn_windows(out):
+    """(columns, rows, {(column, row)}) of the windows that one run drew."""
     files = sorted(glob.glob(os.path.join(out, "drc", "window*.gds")))
     if not files:
         sys.exit(f"FAIL drc windows: no drc/window*.gds in {out}")
@@ -42,17 +41,30 @@ for out in sys.argv[1:]:
         drawn.add((column, row))
     if len(drawn) != len(files):
         sys.exit(f"FAIL drc windows: {out} has {len(files)} window files for {len(drawn)} windows")
-    print(f"{out}: {len(files)} windows")
-    for window in drawn:
-        union.setdefault(window, []).append(out)
-shared = sum(1 for runs in union.values() if len(runs) > 1)
-print(f"windows drawn by more than one run: {shared}")
-print(f"windows drawn in all: {len(union)} of {columns * rows}")
+    return columns, rows, drawn
 
-# map of the die, north row first: number of runs that drew each window, . for none
-for row in reversed(range(rows)):
-    cells = []
-    for column in range(columns):
-        count = len(union.get((column, row), []))
-        cells.append("." if count == 0 else str(min(count, 9)))
-    print(f"row {row:2d}  " + " ".join(cells))
+
+def main(outs):
+    union = {}
+    for out in outs:
+        columns, rows, drawn = drawn_windows(out)
+        print(f"{out}: {len(drawn)} windows")
+        for window in drawn:
+            union.setdefault(window, []).append(out)
+    shared = sum(1 for runs in union.values() if len(runs) > 1)
+    print(f"windows drawn by more than one run: {shared}")
+    print(f"windows drawn in all: {len(union)} of {columns * rows}")
+
+    # map of the die, north row first: number of runs that drew each window, . for none
+    for row in reversed(range(rows)):
+        cells = []
+        for column in range(columns):
+            count = len(union.get((column, row), []))
+            cells.append("." if count == 0 else str(min(count, 9)))
+        print(f"row {row:2d}  " + " ".join(cells))
+
+
+if __name__ == "__main__":
+    if len(sys.argv) < 2:
+        sys.exit("usage: drc_windows.py OUT...")
+    main(sys.argv[1:])

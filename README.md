@@ -268,7 +268,8 @@ read by `make eco-lost-check-spares`, `eco-lost-check-chains` and
 first metal-only fix timed on the routed layout (review row B7, for a
 change of this size); the release run, a fresh clone of f8f5a7f whose one
 `make signoff` (2 h 43 min on 8 threads) signed off 1.3 and the ECO, and
-whose `--release` of the ECO ended in SIGNOFF PASS with 32 checks.
+whose `--release` of the ECO ended in SIGNOFF PASS with 32 checks; the drc
+deck on every window that the changed nets cross (review row D9).
 
 Open, and known limits:
 
@@ -290,7 +291,8 @@ Open, and known limits:
   a unit bench of its own module (`make check-unit`), and each is planted
   as a `[[fault]]` (doc/verification.rst).
 - The drc check draws some of the die's windows in each run. On 1.1, 68 of
-  221 windows had never been drawn (runs/release_1_1.rst).
+  221 windows had never been drawn (runs/release_1_1.rst); on the 1.4
+  layout, 65, none of them crossed by a changed net (runs/eco_clip_lost.rst).
 - There is no at-speed capture mode.
 
 ## Hand-off
